@@ -264,6 +264,11 @@ nearest 32,000 (run 002).
 
 ``TAPS``: 6.
 
+The planned size is therefore about 35,400 logic cells, not 32,000. The
+routed design of the first full pass holds 35,442 (run 009). The ``cells``
+setting of the sign-off limits (64,000) bounds the synthesized count, with
+buffers, ties and scan, and is not the planned size.
+
 Memories
 --------
 

@@ -83,3 +83,16 @@ min = 2
 [[goal]]
 figure = "bench_min_update_interval_cycles"
 min = 4096
+
+# OUTLINE
+# Fixed at RTL freeze: 2,134 x 1,334 um, from the routed cell and SRAM area at
+# the specification's utilization. Every revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 2846756
+max = 2846756
+
+[[goal]]
+figure = "die_width_um"
+min = 2134
+max = 2134

@@ -13,6 +13,118 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
     remove_buffers
 }
 
+# GAIN REGISTERS
+# Both directions register agc_gain, and flat synthesis merges the two
+# registers into the upstream one. Its loads then span the die, and it
+# started the ten worst setup paths of the first routed runs. The downstream
+# register is made again under its RTL name and takes every load whose
+# fanout ends only in downstream registers, SRAMs or ports.
+proc fanout_ends {inst} {
+    set ends {}
+    set seen [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set master [$current getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dlh|dll|s?lgcp)} [$master getName]]} {
+            lappend ends [$current getName]
+            continue
+        }
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                lappend ends [$bterm getName]
+            }
+            foreach sink [$net getITerms] {
+                set next [$sink getInst]
+                if {[$sink isInputSignal] && ![dict exists $seen $next]} {
+                    dict set seen $next 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $ends
+}
+
+# Moves each load of a net whose fanout ends only downstream
+proc move_downstream_loads {net own} {
+    set moved 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set ends [fanout_ends [$load getInst]]
+        set downstream [lmap end $ends {regexp {^(u_dn\.|dn_)} $end}]
+        if {[llength $ends] && [lsearch $downstream 0] < 0} {
+            $load disconnect
+            $load connect $own
+            incr moved
+        }
+    }
+    return $moved
+}
+
+set gain_copies 0
+set gain_loads 0
+set gain_inverters 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_up(\.u_coef\.gain_reg\\?\[(\d+)\\?\].*)$} [$inst getName] -> suffix bit]} {
+        continue
+    }
+    set name "u_dn$suffix"
+    if {[$block findInst $name] ne "NULL"} {
+        continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set own [odb::dbNet_create $block "u_dn.u_coef.gain_reg_q_$bit"]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {![$iterm isOutputSignal]} {
+            $pin connect $net
+            continue
+        }
+        $pin connect $own
+        incr gain_loads [move_downstream_loads $net $own]
+
+        # An inverter that serves both directions is copied for the downstream one
+        foreach load [$net getITerms] {
+            set shared_inst [$load getInst]
+            if {![$load isInputSignal] || ![string match sg13g2_inv_* [[$shared_inst getMaster] getName]]
+                || ![regexp {(^|\s)(u_dn\.|dn_)} [fanout_ends $shared_inst]]} {
+                continue
+            }
+            incr gain_inverters
+            set inverter [odb::dbInst_create $block [$shared_inst getMaster] "u_dn.u_coef.gain_inv_$gain_inverters"]
+            set inverted [odb::dbNet_create $block "u_dn.u_coef.gain_inv_y_$gain_inverters"]
+            foreach pin [$shared_inst getITerms] {
+                set pin_net [$pin getNet]
+                set copy_pin [$inverter findITerm [[$pin getMTerm] getName]]
+                if {[$pin isInputSignal]} {
+                    $copy_pin connect $own
+                } elseif {[$pin isOutputSignal]} {
+                    $copy_pin connect $inverted
+                    incr gain_loads [move_downstream_loads $pin_net $inverted]
+                } elseif {$pin_net ne "NULL"} {
+                    $copy_pin connect $pin_net
+                }
+            }
+        }
+    }
+    incr gain_copies
+}
+puts "Downstream gain registers made again: $gain_copies, with $gain_inverters inverters and $gain_loads loads"
+if {$gain_copies != 4 || $gain_loads < $gain_copies} {
+    error "expected 4 merged gain register bits with their downstream loads"
+}
+
 # OUTLINE
 # The first routed run measured 642,042 um2 of cells after the clock tree and
 # all repairs, which filled 45.96% of the 2,110 x 1,320 um outline, too close

@@ -10,6 +10,46 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # SCAN CHAINS
 stitch_scan_chains $::env(FLOW_REPORTS)/scan_chains.txt
 
+# SRAM INPUT BUFFERS
+# Every SRAM input that logic drives gets its own buffer beside the pin, in
+# the macro's register band or channel. The gates that select address and
+# data otherwise drive the pin from wherever the placer put them, and in
+# run 009 one such address net ran 64 um and slewed 0.6005 ns against the
+# macro's 0.5952 ns. The short net from buffer to pin is kept out of later
+# repair, so that no hold delay cell lands between them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set pin_offset 6.0            ;# clear of the row-height blockage at the pin edge
+set sram_input_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set side [expr {2 * $y < [$box yMin] + [$box yMax] ? -$pin_offset : $pin_offset}]
+        incr sram_input_buffers
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -buffer_name sram_input_$sram_input_buffers -net_name sram_input_net_$sram_input_buffers \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side}]]
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+}
+puts "Buffers beside SRAM inputs: $sram_input_buffers"
+if {!$sram_input_buffers} {
+    error "no SRAM input buffered"
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports

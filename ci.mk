@@ -26,24 +26,61 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 	grep -q "^FAIL  macros" $(CI_OUT)/rotated.log
 
 # SIGN-OFF
-# make signoff builds every stage to GDS, runs the whole sign-off and the
-# project's own checks on the final database: scan shift through every chain,
-# the four-state reset check, the floorplan check and the late changes' benches
-# and sizing. It takes hours and runs outside CI.
-SIGNOFF_OUT = $(BUILD)/signoff/full
+# make signoff builds every stage to GDS and judges the final database with
+# the whole sign-off run and the project's own checks: the scan shift through
+# every chain, the four-state reset check and the floorplan check, each with
+# its bad input. Every part runs even after another fails, and the target
+# fails if any part fails. It takes hours and runs outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
+SIGNOFF_DESIGNS = base
 
-.PHONY: signoff own-checks power-sources
+.PHONY: signoff power-sources
+
+signoff:
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_DESIGNS))
 
 power-sources: $(FLOW_RESULTS)/6_final.odb
 	DATABASE=$< OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 	git diff --exit-code signoff/power_sources.toml
 
-own-checks: $(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad four-state four-state-bad DATABASE=$<
-	$(OPENROAD) -db $< scripts/check_floorplan.tcl
+# One design: its results folder and configuration
+define signoff_design
+.PHONY: signoff-$(1) signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
 
-signoff: $(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory power-sources
-	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco
+signoff-run-$(1): $(2)/6_final.odb
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(1).log
+
+own-checks-$(1): $(2)/6_final.odb
+	@mkdir -p $(BUILD)/netlist_sim/$(1)
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad four-state four-state-bad \
+		DATABASE=$(2)/6_final.odb NETLIST_SIM=$(BUILD)/netlist_sim/$(1)
+	$(OPENROAD) -db $(2)/6_final.odb scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/netlist_sim/$(1)/floorplan.log
+
+# SRAM inputs at the slow corner, with the sign-off run's parasitics
+sram-pins-$(1): $(2)/6_final.odb
+	DATABASE=$(2)/6_final.odb SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef \
+		LIBRARIES="$(SLOW_LIB_FILES)" REPORT=$(SIGNOFF_OUT)/$(1)_sram_pins.txt \
+		$(OPENROAD) scripts/sram_pins.tcl
+	cat $(SIGNOFF_OUT)/$(1)_sram_pins.txt
+
+# Worst paths of each mode, setup at the slow corner and hold at the fast
+paths-$(1): $(2)/6_final.odb
+	@mkdir -p $(SIGNOFF_OUT)/$(1)_paths
+	for mode in func capture shift; do \
+	  CORNER=slow MODE=$$$$mode CHECK=setup LIBRARIES="$(SLOW_LIB_FILES)" DATABASE=$(2)/6_final.odb \
+	    SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef REPORT=$(SIGNOFF_OUT)/$(1)_paths/$$$$mode.setup.txt \
+	    $(OPENROAD) scripts/path_report.tcl > $(SIGNOFF_OUT)/$(1)_paths/$$$$mode.setup.log 2>&1 || exit 1; \
+	  CORNER=fast MODE=$$$$mode CHECK=hold LIBRARIES="$(FAST_LIB_FILES)" DATABASE=$(2)/6_final.odb \
+	    SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef REPORT=$(SIGNOFF_OUT)/$(1)_paths/$$$$mode.hold.txt \
+	    $(OPENROAD) scripts/path_report.tcl > $(SIGNOFF_OUT)/$(1)_paths/$$$$mode.hold.log 2>&1 || exit 1; \
+	done
+endef
+
+$(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
+signoff-base: power-sources

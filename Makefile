@@ -113,3 +113,4 @@ check-floorplan: $(FLOW_RESULTS)/4_place.odb
 include ci.mk
 include scan.mk
 include eco.mk
+include views.mk

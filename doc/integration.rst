@@ -1,65 +1,299 @@
 Echo canceller integration notes
 ================================
 
-These notes are for the chip team that places ``echo_canceller`` in the line
-amplifier SoC. The block is one flat hard macro with its own supply straps,
-pins on three edges and a keep-out for the converters' trim fuse bank.
+``echo_canceller`` is placed in the line amplifier SoC as one flat hard
+macro. It holds the two cancellers, the packet engine and eight SRAMs, has
+its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
-Outline and pins
-----------------
+Every measured figure below comes from run 009 (commit 5ebbac2), either from
+its routed database, from the views made of it or, for the IR drop, from its
+sign-off run. The budgets come from the constraints of each mode. The two
+revisions keep the outline, pins, SRAMs and clock tree of the base design, so
+the outline, pin and supply figures hold for them too. Their timing,
+netlists, parasitics and chain lengths come from their own databases.
 
-The die is 2,134 x 1,334 um with a 17.5 um margin to the core. The keep-out
-covers the north-east corner, 533.5 um wide and 444.7 um high, and is free of
-cells, pins and wires on Metal1 to TopMetal1, so the fuse bank can sit there.
+Outline and keep-out
+--------------------
 
-================================== ======= ==========================
-Ports                              Edge    Layer
-================================== ======= ==========================
-``dn_adc_data``, ``dn_dac_data``   west    Metal3, around mid-height
-``up_adc_data``, ``up_dac_data``   east    Metal3, around mid-height
-all others                         south   Metal2
-================================== ======= ==========================
+================================ =====================================
+Item                             Run 009
+================================ =====================================
+die                              2,134 x 1,334 um, origin at (0, 0)
+core                             (17.76, 18.90) to (2,116.32, 1,315.44) um
+keep-out                         534 x 445 um, (1,600, 889) to (2,134, 1,334) um
+SRAMs                            eight, four in the north band, four in the south band
+================================ =====================================
+
+The keep-out at the north-east corner is for the converters' trim fuse bank.
+A quarter of the die width by a third of its height is 533.5 x 444.7 um, and
+the block rounds it outward to whole microns. Inside the block it is blocked
+for placement and for routing on Metal1 to TopMetal1, and it holds no cell,
+pin or supply strap. In the LEF abstract the
+corner is left open on every layer, so that the chip can place the fuse bank
+there and route to it. The abstract also carries an ``OVERLAP`` polygon of
+the L-shaped outline, which tells the chip placer that the corner is free.
+A placer that ignores ``OVERLAP`` sees the full rectangle, and the fuse bank
+must then be placed by hand.
+
+The abstract obstructs Metal1 to TopMetal1 over the rest of the outline,
+because every layer up to TopMetal1 carries the block's own wiring or straps.
+Each pin is cut out of the obstruction of its layer with one minimum spacing
+around it.
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um rectangles on the die edge. The north edge
+carries no pins. The spans below are pin centres along their edge. The
+centres lie on the block's own routing grid, 0.48 um in x for the Metal2
+pins and 0.42 um in y for the Metal3 pins, counted from the block's origin.
+The block should therefore be placed so that this grid falls on the chip's
+tracks.
+
+=============================================== ====== ======= =================
+Ports                                           Edge   Layer   Span (um)
+=============================================== ====== ======= =================
+``dn_adc_data[19:0]``                           west   Metal3  y 595.98 to 635.88
+``dn_dac_data[19:0]``                           west   Metal3  y 637.98 to 677.88
+``up_adc_data[19:0]``                           east   Metal3  y 635.88 to 675.78
+``up_dac_data[19:0]``                           east   Metal3  y 677.88 to 717.78
+``scan_in[7:0]``                                south  Metal2  x 81.12 to 97.92
+``scan_out[7:0]``                               south  Metal2  x 100.32 to 117.12
+``clk_smp``                                     south  Metal2  x 222.72
+``test_mode``, ``scan_en``                      south  Metal2  x 796.32, 798.72
+``rst_smp_n``, ``rst_mgmt_n``, ``clk_mgmt``     south  Metal2  x 801.12, 803.52, 805.92
+``cfg_tx_valid``, ``cfg_tx_ready``              south  Metal2  x 808.32, 810.72
+``cfg_tx_data[7:0]``                            south  Metal2  x 813.12 to 829.92
+``cfg_rx_valid``, ``cfg_rx_ready``              south  Metal2  x 832.32, 834.72
+``cfg_rx_data[7:0]``                            south  Metal2  x 837.12 to 853.92
+``agc_gain[3:0]``                               south  Metal2  x 793.92 to 861.12
+=============================================== ====== ======= =================
 
 The downstream converters must sit west of the block and the upstream
-converters east of it. The sample buses are timed against the port budgets
-of the specification, so the chip route from each converter to its pins must
-stay inside them (section Ports of the specification).
+converters east of it. Their routes to the pins have to fit the port budgets
+below, which leave no margin for a detour round the die.
+
+Every signal pin of the abstract carries the gate and diffusion areas of the
+cell pins on its net (``ANTENNAGATEAREA`` on the 68 inputs,
+``ANTENNADIFFAREA`` on the 58 outputs), taken from the kit's LEF. Without
+them the chip's antenna check would see the wires to the inputs end on
+nothing.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are brought out as vertical TopMetal1 straps, 2.2 um wide
-at a 75.6 um pitch, across the whole core except the keep-out. TopMetal2
-belongs to the chip. The chip grid must cross the block with horizontal
-TopMetal2 straps of both nets at a pitch of at most 75.6 um and drop vias at
-every crossing with a strap of the same net.
+``VDD`` and ``VSS`` are brought out as vertical TopMetal1 straps, which are
+the block's supply pins. Horizontal Metal5 straps cross the Metal4 supply
+stripes of the SRAMs and are internal.
 
-The block's own static IR drop is judged with feed points at those crossings
-and must stay within 3% of the supply on each rail. The drop of the chip grid
-above the TopMetal2 straps adds to it, so the chip's budget for its own grid
-is the chip limit less the block's measured figure in the README.
+=========== ========= ======= ============================= ====================
+Net         Layer     Straps  Centres (x, um)               Width and pitch (um)
+=========== ========= ======= ============================= ====================
+``VDD``     TopMetal1 28      69.16 to 2,110.36             2.2 at 75.6
+``VSS``     TopMetal1 28      31.36 to 2,072.56             2.2 at 75.6
+``VDD``     Metal5    24      over the SRAMs only           2.0 at 20.0
+``VSS``     Metal5    24      over the SRAMs only           2.0 at 20.0
+=========== ========= ======= ============================= ====================
+
+The TopMetal1 straps run from y = 18.3 um to 1,315.7 um. The seven straps of
+each net that lie under the keep-out stop at y = 887.4 um, below it.
+
+The chip grid must cross the block with horizontal TopMetal2 straps of both
+nets at a pitch of 75.6 um, ``VDD`` at y = 37.8 + n x 75.6 um and ``VSS`` at
+y = 75.6 + n x 75.6 um, with a via at every crossing with a TopMetal1 strap of
+the same net. The block's static IR drop was judged with a feed point at each
+such crossing (441 on ``VDD``, 434 on ``VSS``). A coarser chip grid raises
+the block's drop, and the figure below no longer holds.
+
+============ ============ ==================
+Rail         Limit        Run 009
+============ ============ ==================
+``VDD``      3%           0.089%
+``VSS``      3%           0.079%
+============ ============ ==================
+
+The 3% is the block's share of the supply drop, because the drops of the chip
+grid and the block add. The chip's own grid may therefore drop the chip limit
+less the block's measured figure.
 
 Clocks and resets
 -----------------
 
 ``clk_smp`` comes from the converters at 140 MHz and ``clk_mgmt`` from the
-telemetry link at 25 MHz. They are asynchronous. Both resets are asynchronous
-and active low, and each is released inside the block through a synchronizer
-of its own domain. The input and output budgets count from the mean clock
-arrival at the block's registers, so the chip's clock source for the
-converters must be balanced to that arrival.
+telemetry link at 25 MHz. They are asynchronous to each other, and each
+crossing inside the block passes a synchronizer or a held payload. Both
+resets are asynchronous and active low, and each is released inside the
+block through a synchronizer of its own domain.
+
+Insertion delay runs from the clock pin to the clock pins of the registers.
+We measured it on run 009 with each corner's parasitics in a session of its
+own, with an ideal edge at the pin (no driving cell) and the 5% OCV of the
+constraints. Each register counts midway between its early and late
+arrival. SRAM clock pins and clock gates are not among the registers.
+
+============ ======== ========= ============ ============ ============
+Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
+============ ======== ========= ============ ============ ============
+``clk_smp``  slow     4,340     1.713        1.972        2.716
+``clk_smp``  fast     4,340     0.738        0.836        1.119
+``clk_mgmt`` slow     169       0.527        0.550        0.588
+``clk_mgmt`` fast     169       0.228        0.239        0.254
+============ ======== ========= ============ ============ ============
+
+The port budgets count from the mean arrival at the registers, not from the
+clock pin. The chip's clock for the converters and the AGC must therefore
+reach their registers at the block's mean ``clk_smp`` arrival, and the
+telemetry link's clock at the mean ``clk_mgmt`` arrival.
+
+The Liberty models hold the insertion delay inside their arcs and also give
+it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.441 and 2.716 ns
+for ``clk_smp`` at the slow corner). The minimum is lower than in the table
+because the model also counts the SRAM clock pins and has no OCV derate. The
+chip's tree must treat the block's clock pins as sinks with that latency
+behind them, so that the converters' registers are clocked at the block's
+mean arrival.
+
+The chip must time the block with propagated clocks. With ideal clocks,
+OpenSTA takes the tree path off every arc of the model, and with both corner
+models in one session it takes the tree path of the library read first at
+every corner. In our trial with ideal clocks and both models loaded, the
+fast arrival at ``dn_dac_data[0]`` came out at -1.60 ns, which is the fast
+clock-to-output of 1.115 ns less the slow tree path of 2.716 ns. With
+propagated clocks it was 1.115 ns.
+
+Port budgets
+------------
+
+The hand-off SDC of each mode holds these budgets. The figures are the
+largest input or output delay that the chip may use, counted from the mean
+register arrival of the clock named. Every minimum input and output delay is
+0 ns. The budgets assume a driver no weaker than ``sg13g2_buf_4`` at each
+input and at most 10 fF on each output.
+
+================================================ ========== ======= ======= =======
+Ports                                            Clock      func    capture shift
+================================================ ========== ======= ======= =======
+``dn_adc_data``, ``up_adc_data`` (in)            clk_smp    2.5 ns  2.5 ns  10 ns
+``dn_dac_data``, ``up_dac_data`` (out)           clk_smp    2.9 ns  2.9 ns  10 ns
+``agc_gain`` (in)                                clk_smp    3.6 ns  3.6 ns  10 ns
+``cfg_rx_*``, ``cfg_tx_*``                       clk_mgmt   20 ns   20 ns   20 ns
+``scan_in[6:0]``, ``scan_out[6:0]``              clk_smp    1.79 ns 1.79 ns 10 ns
+``scan_in[7]``, ``scan_out[7]``                  clk_mgmt   10 ns   10 ns   10 ns
+================================================ ========== ======= ======= =======
+
+``clk_smp`` runs at 7.142 ns in func and capture and at 40 ns in shift, where
+each budget becomes a quarter of the period. ``clk_mgmt`` runs at 40 ns in
+every mode. The resets have no budget. Each is bounded by one period of its
+own clock in that mode, from the pin and with no hold check, because it
+asserts asynchronously and in test mode reaches every flop of its domain.
 
 Test
 ----
 
-``test_mode`` bypasses the two reset synchronizers and ``scan_en`` shifts
-eight chains: 0 to 6 on ``clk_smp`` and 7 on ``clk_mgmt``, at 25 MHz for both
-clocks. Both inputs must be held low in functional operation.
+``scan_en`` and ``test_mode`` must be held low in functional operation. In
+capture ``test_mode`` is high and ``scan_en`` low, and in shift both are
+high. ``test_mode`` bypasses the two reset synchronizers, so the reset pins
+control the flops directly. Chains 0 to 6 shift on ``clk_smp`` and chain 7
+on ``clk_mgmt``, both at 25 MHz. The lengths below were traced from scan
+input to scan output through the routed database.
+
+====== ============ ============== ================== ==================
+Chain  Clock        Base (run 009) Revision 1         Revision 2
+====== ============ ============== ================== ==================
+0 to 6 ``clk_smp``  620 each       not yet measured   not yet measured
+7      ``clk_mgmt`` 169            not yet measured   not yet measured
+====== ============ ============== ================== ==================
+
+New flops of the late changes join existing chains, so the lengths of the
+revisions can grow.
 
 Hand-off views
 --------------
 
-The hand-off contains the routed database, GDS, LEF, Liberty for the slow,
-typical and fast corners, the netlist, SPEF for each corner and the SDC of
-each mode. They are built by ``make`` from the committed sources and are not
-kept in the repository.
+``make views`` builds the views of the base design and of both revisions,
+each from its own routed database, into ``build/views/DESIGN/``. A revision
+that is not yet built stops the target, and ``make views VIEW_DESIGNS=base``
+then builds the base alone. Nothing of it is committed.
+
+============================== ============================================ ============================================
+View                           Made by                                      Read back by
+============================== ============================================ ============================================
+``echo_canceller.gds``         copy of the flow's stream, with the SRAM     KLayout, which finds one top cell, the
+                               layouts merged                               outline of the LEF, layers Activ to
+                                                                            TopMetal1 drawn, TopMetal2 empty, both SRAM
+                                                                            cells placed with their devices and a label
+                                                                            on every pin
+``echo_canceller.lef``         ``write_abstract_lef``, with obstructions,   OpenROAD with the kit's LEFs, which finds a
+                               ``OVERLAP`` and antenna areas added by       block macro, a shape on every signal
+                               script                                       pin, supply pins on TopMetal1, obstructions
+                                                                            on Metal1 to TopMetal1 and ``OVERLAP``, and
+                                                                            a gate area on every input. OpenROAD then
+                                                                            routes a stand-in chip (see below) with no
+                                                                            router violation
+``echo_canceller_slow.lib``,   ``write_timing_model`` in one session a      OpenROAD, with the cell in a wrapper and
+``echo_canceller_fast.lib``    corner, from the func SDC without            both models loaded, which finds the pins of
+                               ``set_driving_cell`` and the corner's SPEF,  the LEF, both clock pins, timed paths at
+                               supplies turned into ``pg_pin``              every converter, AGC and configuration pin
+                                                                            at both corners, and a fast clock-to-output
+                                                                            below the slow one
+``echo_canceller.v``           ``write_verilog`` without supplies           Yosys with the cell Liberty
+                                                                            (``hierarchy -check``), and OpenROAD when
+                                                                            it reads the SDC files
+``echo_canceller_power.v``     ``write_verilog -include_pwr_gnd``           Yosys with the kit's LEF macros as cells
+                                                                            (``hierarchy -check``), which also finds
+                                                                            the ``VDD`` and ``VSS`` ports
+``echo_canceller_slow.spef``,  copies of the flow's extraction              OpenROAD, which reads each for the model of
+``echo_canceller_fast.spef``                                                its corner and finds every driver with a
+                                                                            load annotated
+``echo_canceller_func.sdc``,   each mode's constraints read on the routed   OpenROAD with the netlist, which finds every
+``_capture.sdc``,              database with the parasitics of both         pin, port and clock that the file names and
+``_shift.sdc``                 corners, then written by ``write_sdc``       both clocks propagated
+============================== ============================================ ============================================
+
+Notes on the views:
+
+- The netlist without supplies is the one for simulation and for timing with
+  the SPEF. The netlist with supplies is for LVS at the chip level. Neither
+  holds fill cells.
+- Both SPEF files come from one extraction with the platform's rules. The
+  slow file scales every capacitance by 1.12 and the fast file by 0.88 through
+  its ``*C_UNIT`` line.
+- The SDC files are self-contained. ``write_sdc`` resolves the mean-arrival
+  reference registers, the periods and the common constraints into plain
+  commands, so no other file is sourced. The reasons for each exception stand
+  in the mode constraints of the repository.
+- The Liberty models hold scalar setup and hold values and clock-to-output
+  tables over load. They carry no OCV derate, because ``write_timing_model``
+  sets the derates aside, so the chip applies its own.
+- The reports folder beside the views holds the measured insertion delays,
+  the chain lengths, the pin and strap figures of these notes, and the log of
+  every read-back.
+
+The stand-in chip leaves 240 um beside the block on the west and east and
+210 um on the south and north. It holds the block on the grid of its pins, one
+buffer in the middle of the keep-out for the fuse bank, and all its own pins
+on the north edge, so that most wires run round the block. On the views of
+run 009 the router reached all 128 nets, the two of the buffer inside the
+keep-out included, with no violation.
+
+``make views-bad-test`` copies the base views and breaks one at a time: the
+LEF, a model, each netlist and the GDS cut to half their length, a LEF
+without obstructions, a LEF that obstructs the keep-out, a fast model that is
+a copy of the slow one, and a func SDC whose reference register is not in
+the netlist. Every read-back failed on its own broken view when we ran it on
+the views of run 009. With the keep-out obstructed, global routing of the
+stand-in chip stopped on congestion (GRT-0116).
+
+What was not run
+----------------
+
+- Views of the two revisions. Their databases are not yet built, and the
+  chain rows above stay open until they are.
+- Liberty at the typical corner. Only the slow and fast corners are made.
+- Timing models of the capture and shift modes. The models are made from the
+  func constraints, so scan shift at the chip level needs flat timing with
+  the shift SDC, the netlist and the SPEF.
+- A chip-level antenna check and a placement check with the fuse bank in
+  the keep-out. The stand-in chip places its buffer by hand and only routes.
+- DRC and LVS of the GDS copy itself. The copy is byte for byte the flow's
+  stream, which sign-off checks.

@@ -41,7 +41,7 @@
      statuses = []
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -351,6 +351,27 @@
+@@ -352,6 +352,27 @@
      check("COMMIT after the swap", model.commit(state, 4), "OK")
  
  

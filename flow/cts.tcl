@@ -57,6 +57,59 @@ foreach net [$block getNets] {
     }
 }
 
+# LEAF BUFFERS ACROSS A MACRO
+# Where a branch point of the tree falls on an SRAM, legalization puts its
+# leaf buffer on the far side of the macro from registers in the channel, and
+# the wire runs round the macro's end. In run 010 three capture read clocks
+# did so, the worst at 154 ps of clock slew at the typical corner against
+# 150. A leaf buffer whose straight way to its registers meets a macro moves
+# to their centre.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set leaf_moves 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set xs {}
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    foreach box $macro_boxes {
+        if {min($x, $buffer_x) < [$box xMax] && max($x, $buffer_x) > [$box xMin]
+                && min($y, $buffer_y) < [$box yMax] && max($y, $buffer_y) > [$box yMin]} {
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            incr leaf_moves
+            break
+        }
+    }
+}
+puts "Leaf clock buffers moved beside their registers: $leaf_moves"
+detailed_placement
+
 # LONG CLOCK WIRES
 # In a small gated branch whose registers spread over several hundred
 # microns, the last buffer of the H-tree can sit 450 um from its registers.

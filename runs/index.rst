@@ -18,6 +18,8 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 007 2c50b12     6       final -0.225       -0.4      -0.069     0       56 (grid)    645,618  `007-freeze-signoff.rst`_
 008 75d10d5\*\* 6       final +0.074       0         +0.021     0       56 (grid)    645,730  `008-repair-signoff.rst`_
 009 5ebbac2     6       final +0.132       0         +0.040     0       0            647,126  `009-head-signoff.rst`_
+010 d271a74     6       final +0.125       0         +0.034     0       0            647,109  `010-sram-inputs-gain-register.rst`_
+011 9e0934c     6       final +0.054       0         +0.033     0       0            646,638  `011-clock-leaves-signoff.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -29,6 +31,8 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _007-freeze-signoff.rst: 007-freeze-signoff.rst
 .. _008-repair-signoff.rst: 008-repair-signoff.rst
 .. _009-head-signoff.rst: 009-head-signoff.rst
+.. _010-sram-inputs-gain-register.rst: 010-sram-inputs-gain-register.rst
+.. _011-clock-leaves-signoff.rst: 011-clock-leaves-signoff.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as

@@ -3,16 +3,16 @@ echo_canceller,bench_adc_to_dac_cycles,3
 echo_canceller,bench_reference_to_estimate_cycles,7
 echo_canceller,bench_samples_per_cycle,2
 echo_canceller,bench_update_interval_cycles,4096
-echo_canceller,cell_area_um2,645730
+echo_canceller,cell_area_um2,646638
 echo_canceller,core_area_um2,2.72087e+06
 echo_canceller,die_area_um2,2.84676e+06
-echo_canceller,excepted_endpoints,17754
+echo_canceller,excepted_endpoints,17782
 echo_canceller,exceptions,18
-echo_canceller,hold_slack_ns,0.021193
+echo_canceller,hold_slack_ns,0.033446
 echo_canceller,max_delays_ns,47.142
 echo_canceller,period_ns,7.142
-echo_canceller,power_mw,54.7679
-echo_canceller,setup_slack_ns,0.073621
+echo_canceller,power_mw,54.6863
+echo_canceller,setup_slack_ns,0.054465
 echo_canceller,synth_cells,44941
-echo_canceller,timed_endpoints,41168
-echo_canceller,wire_length_um,2.08829e+06
+echo_canceller,timed_endpoints,41210
+echo_canceller,wire_length_um,2.08416e+06

@@ -113,4 +113,5 @@ check-floorplan: $(FLOW_RESULTS)/4_place.odb
 include ci.mk
 include scan.mk
 include eco.mk
+include revision.mk
 include views.mk

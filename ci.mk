@@ -35,12 +35,12 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS = base
+SIGNOFF_DESIGNS ?= base rev1 rev2
 
 .PHONY: signoff power-sources
 
 signoff:
-	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_DESIGNS))
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_DESIGNS)) views VIEW_DESIGNS="$(SIGNOFF_DESIGNS)"
 
 power-sources: $(FLOW_RESULTS)/6_final.odb
 	DATABASE=$< OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
@@ -83,4 +83,10 @@ paths-$(1): $(2)/6_final.odb
 endef
 
 $(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
+$(eval $(call signoff_design,rev1,$(REV_WORK)/rev1,signoff/echo_canceller_rev1.toml))
+$(eval $(call signoff_design,rev2,$(REV_WORK)/rev2,signoff/echo_canceller_rev2.toml))
 signoff-base: power-sources
+signoff-run-rev1: $(REV_WORK)/rev1/design.json
+signoff-run-rev2: $(REV_WORK)/rev2/design.json
+signoff-rev1: check-macros-rev1 check-macros-test
+signoff-rev2: check-macros-rev2

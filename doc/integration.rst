@@ -5,7 +5,7 @@ Echo canceller integration notes
 macro. It holds the two cancellers, the packet engine and eight SRAMs, has
 its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
-Every measured figure below comes from run 009 (commit 5ebbac2), either from
+Every measured figure below comes from run 011 (commit 9e0934c), either from
 its routed database, from the views made of it or, for the IR drop, from its
 sign-off run. The budgets come from the constraints of each mode. The two
 revisions keep the outline, pins, SRAMs and clock tree of the base design, so
@@ -16,7 +16,7 @@ Outline and keep-out
 --------------------
 
 ================================ =====================================
-Item                             Run 009
+Item                             Run 011
 ================================ =====================================
 die                              2,134 x 1,334 um, origin at (0, 0)
 core                             (17.76, 18.90) to (2,116.32, 1,315.44) um
@@ -106,10 +106,10 @@ such crossing (441 on ``VDD``, 434 on ``VSS``). A coarser chip grid raises
 the block's drop, and the figure below no longer holds.
 
 ============ ============ ==================
-Rail         Limit        Run 009
+Rail         Limit        Run 011
 ============ ============ ==================
-``VDD``      3%           0.089%
-``VSS``      3%           0.079%
+``VDD``      3%           0.095%
+``VSS``      3%           0.084%
 ============ ============ ==================
 
 The 3% is the block's share of the supply drop, because the drops of the chip
@@ -126,7 +126,7 @@ resets are asynchronous and active low, and each is released inside the
 block through a synchronizer of its own domain.
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
-We measured it on run 009 with each corner's parasitics in a session of its
+We measured it on run 011 with each corner's parasitics in a session of its
 own, with an ideal edge at the pin (no driving cell) and the 5% OCV of the
 constraints. Each register counts midway between its early and late
 arrival. SRAM clock pins and clock gates are not among the registers.
@@ -134,10 +134,10 @@ arrival. SRAM clock pins and clock gates are not among the registers.
 ============ ======== ========= ============ ============ ============
 Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
 ============ ======== ========= ============ ============ ============
-``clk_smp``  slow     4,340     1.713        1.972        2.716
-``clk_smp``  fast     4,340     0.738        0.836        1.119
-``clk_mgmt`` slow     169       0.527        0.550        0.588
-``clk_mgmt`` fast     169       0.228        0.239        0.254
+``clk_smp``  slow     4,344     1.638        1.861        2.786
+``clk_smp``  fast     4,344     0.693        0.782        1.116
+``clk_mgmt`` slow     169       0.521        0.544        0.581
+``clk_mgmt`` fast     169       0.224        0.233        0.248
 ============ ======== ========= ============ ============ ============
 
 The port budgets count from the mean arrival at the registers, not from the
@@ -146,7 +146,7 @@ reach their registers at the block's mean ``clk_smp`` arrival, and the
 telemetry link's clock at the mean ``clk_mgmt`` arrival.
 
 The Liberty models hold the insertion delay inside their arcs and also give
-it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.441 and 2.716 ns
+it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.383 and 2.786 ns
 for ``clk_smp`` at the slow corner). The minimum is lower than in the table
 because the model also counts the SRAM clock pins and has no OCV derate. The
 chip's tree must treat the block's clock pins as sinks with that latency
@@ -156,7 +156,7 @@ mean arrival.
 The chip must time the block with propagated clocks. With ideal clocks,
 OpenSTA takes the tree path off every arc of the model, and with both corner
 models in one session it takes the tree path of the library read first at
-every corner. In our trial with ideal clocks and both models loaded, the
+every corner. In our trial on the views of run 009, with ideal clocks and both models loaded, the
 fast arrival at ``dn_dac_data[0]`` came out at -1.60 ns, which is the fast
 clock-to-output of 1.115 ns less the slow tree path of 2.716 ns. With
 propagated clocks it was 1.115 ns.
@@ -198,9 +198,10 @@ on ``clk_mgmt``, both at 25 MHz. The lengths below were traced from scan
 input to scan output through the routed database.
 
 ====== ============ ============== ================== ==================
-Chain  Clock        Base (run 009) Revision 1         Revision 2
+Chain  Clock        Base (run 011) Revision 1         Revision 2
 ====== ============ ============== ================== ==================
-0 to 6 ``clk_smp``  620 each       not yet measured   not yet measured
+0 to 5 ``clk_smp``  621 each       not yet measured   not yet measured
+6      ``clk_smp``  618            not yet measured   not yet measured
 7      ``clk_mgmt`` 169            not yet measured   not yet measured
 ====== ============ ============== ================== ==================
 
@@ -273,7 +274,7 @@ The stand-in chip leaves 240 um beside the block on the west and east and
 210 um on the south and north. It holds the block on the grid of its pins, one
 buffer in the middle of the keep-out for the fuse bank, and all its own pins
 on the north edge, so that most wires run round the block. On the views of
-run 009 the router reached all 128 nets, the two of the buffer inside the
+run 011 the router reached all 128 nets, the two of the buffer inside the
 keep-out included, with no violation.
 
 ``make views-bad-test`` copies the base views and breaks one at a time: the

@@ -49,7 +49,8 @@ $(REV_ECO)/02/$(REV_NETLIST): $(REV_STAMPS)/eco02.sha256
 
 # DESIGN FILES
 # signoff reads the paths of a design file from the project's root, so the
-# copy's paths get the copy's folder in front.
+# copy's paths get the copy's folder in front. The bench also runs from the
+# root, so every run is told where the copy's reference cases lie.
 define rev_design
 	@mkdir -p $(dir $(2))
 	python3 -c 'import json, sys; \
@@ -57,6 +58,7 @@ define rev_design
 	design["files"] = [prefix + path for path in design["files"]]; \
 	design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
 	design["bench"]["data"] = [prefix + path for path in design["bench"]["data"]]; \
+	design["bench"]["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in design["bench"]["plusargs"]]; \
 	design["spec"], design["model"] = prefix + design["spec"], prefix + design["model"]; \
 	design["flow"] = {"config": prefix + design["flow"]["config"], "sdc": [prefix + path for path in design["flow"]["sdc"]]}; \
 	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1) $(2)

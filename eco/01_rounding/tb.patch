@@ -21,7 +21,7 @@
      saturated = difference > 511 || difference < -512;
      return sat10(difference);
    endfunction
-@@ -1581,34 +1591,38 @@
+@@ -1581,34 +1591,41 @@
    endtask
  
    // REFERENCE MODEL VECTORS
@@ -36,8 +36,11 @@
 -    fd = $fopen("tests/cases/loop_setup.memh", "r");
 +    string setup_file;
 +    string stream_file;
-+    setup_file = {"tests/cases/", name, "_setup.memh"};
-+    stream_file = {"tests/cases/", name, "_stream.memh"};
++    string cases;
++    // A revision's cases lie in its patched copy, which +cases names
++    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
++    setup_file = {cases, "/", name, "_setup.memh"};
++    stream_file = {cases, "/", name, "_stream.memh"};
 +    fd = $fopen(setup_file, "r");
      if (fd == 0) begin
 -      fail("vectors: tests/cases/loop_setup.memh is missing; run model/gen_cases.py to write the reference cases");
@@ -69,7 +72,7 @@
      quiet = 1'b1;
      set_align(0, int'(setup_words[1]));
      set_align(1, int'(setup_words[2]));
-@@ -1620,7 +1634,7 @@
+@@ -1620,7 +1637,7 @@
        write_shadow(d, 0, 16);
        commit(d, 0);
      end
@@ -78,7 +81,7 @@
  
      stream_start = cycle_now + 2;
      stream_length = count;
-@@ -1632,19 +1646,75 @@
+@@ -1632,19 +1649,75 @@
        c = stream_start + i;
        line = stream_words[i];
        if (dac_history[0][slot(c)][19:0] != line[39:20] || dac_history[1][slot(c)][19:0] != line[19:0]) begin
@@ -159,7 +162,7 @@
    endtask
  
    // TIMER AGAINST THE BENCH CYCLE
-@@ -2761,7 +2831,8 @@
+@@ -2761,7 +2834,8 @@
      reply_stalls = 0;
  
      // A BLOCK OF SATURATED SAMPLES

@@ -18,14 +18,13 @@ north-east corner.
 
 ## Targets and results
 
-Run 011, the whole sign-off run of the flow at 9e0934c (frozen RTL of
-2c50b12, outline 2,134 x 1,334 um), passed every check. Its verdict was
-still `SIGNOFF FAIL`, because the pending list held two rows of run 010 under
-which nothing failed any more. The rows are gone since 271cb85, and the
-design counts as signed off only once a `make signoff` from a clean checkout
-gives `SIGNOFF PASS`; that run is the next entry in `runs/`.
+The base design is **signed off**. Run 012, one `make signoff` from a clean
+checkout of 271cb85 (frozen RTL of 2c50b12, outline 2,134 x 1,334 um), gave
+`SIGNOFF PASS` for `echo_canceller`, and the own checks passed on the same
+final database. Its figures equal those of run 011 and stand in
+`runs/signoff.csv`.
 
-| Target | Limit | Measured (run 011) | State |
+| Target | Limit | Measured (run 012) | State |
 |---|---|---|---|
 | `clk_smp` setup, slow corner, 5% OCV, 200 ps | >= 0 | +0.054 ns | met |
 | hold and removal, every mode and corner | >= 0 | +0.033 ns | met |
@@ -50,8 +49,8 @@ limits (64,000) bounds the synthesized count.
 
 Bench, coverage (99.34% of lines, 98.20% of branches), mutants (29 of 30 and
 19 of 20), gate-level simulation, equivalence, RTL against the netlist,
-structure and crossings passed in run 011. The project's own checks passed on
-run 011's final database: the scan shift through all eight chains, the
+structure and crossings passed in run 012. The project's own checks passed on
+run 012's final database: the scan shift through all eight chains, the
 four-state reset check and the floorplan check, each of whose bad inputs
 fails as it should, and the SRAM input report with at least 76.1% slew
 margin.
@@ -67,15 +66,18 @@ Closed:
 - Constraints for the `func`, `capture` and `shift` modes.
 - Own floorplan, scan, grid, placement, clock-tree, routing, repair and final
   stages (`flow/`), to GDS, netlist and SPEF.
-- Every check of a whole sign-off run on run 011, with the own checks on
-  its final database.
+- `SIGNOFF PASS` of the base design from one `make signoff` on a clean
+  checkout (run 012), with the own checks on its final database.
 - Hand-off views (`make views`), each read back by the tool that uses it.
 - RTL freeze at commit 2c50b12, with the outline of 2,134 x 1,334 um.
 
 Open:
-- `SIGNOFF PASS` from one `make signoff` on a clean checkout.
-- The two late changes as scripts on the routed database, with their own
-  sign-off configurations, and the release.
+- Revision 1 (round half to even) is built by `make rev1` as a script on the
+  routed base database and proved equivalent to its changed RTL; its whole
+  sign-off run is not yet recorded.
+- Revision 2 (update guard) is built by `make rev2`, but its patch does not
+  yet pass equivalence with its changed RTL.
+- The release run.
 
 ## Use
 

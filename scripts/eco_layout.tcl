@@ -212,13 +212,17 @@ extract $results/6_patch.odb $results/6_patch $platform
 set worst [patch_slack $report "after routing the patch"]
 
 # TIMING REPAIR OF THE PATCH
-# Every other path keeps at least the start's setup slack on these
-# parasitics, so a setup margin below that slack, and no hold margin, only
-# repair paths through the patch. Rerouting changes the repaired nets again,
-# so the repair is repeated on a new extraction, at most three times.
+# A setup margin below the start's setup slack, and no hold margin, repair
+# the paths through the patch and any other path that the reroute of a
+# touched net made negative. Rerouting changes the repaired nets again, so
+# the repair is repeated on a new extraction, at most three times.
+proc needs_repair {worst} {
+    expr {[lindex $worst 0] < 0 || [lindex $worst 1] < 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}
+}
+
 set margin [expr {max(0.0, min(0.05, $setup_start - 0.02))}]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set round 1} {$round <= 3 && ([lindex $worst 0] < 0 || [lindex $worst 1] < 0)} {incr round} {
+for {set round 1} {$round <= 3 && [needs_repair $worst]} {incr round} {
     remove_fillers
     set patched [snapshot $block]
     global_route -start_incremental

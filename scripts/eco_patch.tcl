@@ -20,6 +20,27 @@ foreach inst [$block getInsts] {
     }
     puts $dump "cell [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [join $pins]"
 }
+
+# ARRIVAL AND REQUIRED TIMES
+# The latest arrival at every cell output lets the generator reuse the
+# earliest of several equal nets, and the required time at every flop input
+# shows which endpoints it must split. Unconstrained pins are left out.
+proc dump_time {dump kind pin time} {
+    if {![catch {expr $time} value] && abs($value) < 1e6} {
+        set name [get_full_name $pin]
+        set split [string last / $name]
+        puts $dump "$kind [string range $name 0 [expr {$split - 1}]] [string range $name [expr {$split + 1}] end] $value"
+    }
+}
+
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    dump_time $dump arrival $pin "max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])"
+}
+foreach pin [all_registers -data_pins] {
+    set rise "[get_property $pin arrival_max_rise] + [get_property $pin slack_max_rise]"
+    set fall "[get_property $pin arrival_max_fall] + [get_property $pin slack_max_fall]"
+    dump_time $dump required $pin "min($rise, $fall)"
+}
 close $dump
 
 # PATCH
@@ -31,6 +52,9 @@ foreach pattern $::env(ECO_REWIRE) {
 }
 foreach pattern $::env(ECO_INSERTED) {
     lappend generator --inserted $pattern
+}
+if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING)} {
+    lappend generator --timing
 }
 puts [exec {*}$generator 2>@1]
 

@@ -14,4 +14,10 @@ set ::env(ECO_PREFIX) eco2
 set ::env(ECO_REWIRE) {}
 set ::env(ECO_INSERTED) {scan_out.*}
 
+# The update state takes a late net of the correlator, and the guard adds
+# logic behind it. New cells are therefore placed among their loads, an
+# endpoint whose estimate nears its required time is split on its latest net,
+# and a net past the fanout limit gets buffers.
+set ::env(ECO_TIMING) 1
+
 source scripts/eco_layout.tcl

@@ -21,6 +21,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 010 d271a74     6       final +0.125       0         +0.034     0       0            647,109  `010-sram-inputs-gain-register.rst`_
 011 9e0934c     6       final +0.054       0         +0.033     0       0            646,638  `011-clock-leaves-signoff.rst`_
 012 271cb85     6       final +0.054       0         +0.033     0       0            646,638  `012-clean-rebuild-signoff.rst`_
+013 c486450     6       rev1  +0.059       0         +0.033     0       0            646,786  `013-rev1-rounding.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -35,6 +36,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _010-sram-inputs-gain-register.rst: 010-sram-inputs-gain-register.rst
 .. _011-clock-leaves-signoff.rst: 011-clock-leaves-signoff.rst
 .. _012-clean-rebuild-signoff.rst: 012-clean-rebuild-signoff.rst
+.. _013-rev1-rounding.rst: 013-rev1-rounding.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as

@@ -72,11 +72,11 @@ Closed:
 - RTL freeze at commit 2c50b12, with the outline of 2,134 x 1,334 um.
 
 Open:
-- Revision 1 (round half to even) is built by `make rev1` as a script on the
-  routed base database and proved equivalent to its changed RTL; its whole
-  sign-off run is not yet recorded.
-- Revision 2 (update guard) is built by `make rev2`, but its patch does not
-  yet pass equivalence with its changed RTL.
+- Revision 1 (round half to even) gave `SIGNOFF PASS` in a whole sign-off
+  run on the ECO of run 011's database (run 013), with every own check
+  passing, but not yet from one `make signoff` on a clean checkout.
+- Revision 2 (update guard) passes equivalence, timing and the layout checks
+  in trial runs since 2fd3900, but has no whole sign-off run yet.
 - The release run.
 
 ## Use
@@ -90,9 +90,10 @@ KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: model self-checks, signoff's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and its bad-input test, and `signoff run --early` |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
 | `make final` | every stage to the routed database, GDS, netlist and SPEF |
-| `make signoff` | `make final`, the whole sign-off run, and on the same final database the scan shift, four-state and floorplan checks, the SRAM input report and the worst paths of each mode |
+| `make signoff` | every level to GDS (base, `rev1`, `rev2`), the whole sign-off run of each, and on each final database the scan shift, four-state and floorplan checks, the SRAM input report, the worst paths of each mode and, for a revision, the fixed SRAMs; then the views |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) of the base and both revisions into `build/views/`, each read back by the tool that consumes it; `VIEW_DESIGNS=base` until the revisions are built |
 | `make views-bad-test` | breaks each view once and requires its read-back to fail |
+| `make rev1`, `make rev2` | the late changes as ECO scripts on the routed database, into `build/rev1/` and `build/rev2/` |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make model-test` | the reference model's self-checks |
 

@@ -675,9 +675,12 @@ def main():
                 if any(kind == "start" for kind, _, _ in group):
                     print("ECO patch: start loads of %s moved to buffer %s" % (net, name))
 
+    # Every new net is made before any cell, because a fanout buffer's net
+    # can feed a cell written earlier.
     for name, (master, inputs, outputs) in new_cells.items():
         for net in outputs.values():
             lines.append("eco_net %s" % net)
+    for name, (master, inputs, outputs) in new_cells.items():
         connections = " ".join("%s {%s}" % item for item in sorted({**inputs, **outputs}.items()))
         lines.append("eco_cell %s %s %d %d {%s}" % (name, master, placed[name][0], placed[name][1], connections))
 

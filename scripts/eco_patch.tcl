@@ -71,12 +71,18 @@ proc eco_cell {name master x y pins} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach {pin net} $pins {
+        if {[[ord::get_db_block] findNet $net] eq "NULL"} {
+            error "patch cell $name: net $net on pin $pin does not exist"
+        }
         connect_pin [get_nets $net] [get_pins $name/$pin]
     }
     lappend ::eco_cells $name
 }
 
 proc eco_move {inst pin net} {
+    if {[[ord::get_db_block] findNet $net] eq "NULL"} {
+        error "moved pin $inst/$pin: net $net does not exist"
+    }
     set load [get_pins $inst/$pin]
     disconnect_pin [get_nets -of_objects $load] $load
     connect_pin [get_nets $net] $load

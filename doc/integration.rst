@@ -200,13 +200,15 @@ input to scan output through the routed database.
 ====== ============ ============== ================== ==================
 Chain  Clock        Base (run 011) Revision 1         Revision 2
 ====== ============ ============== ================== ==================
-0 to 5 ``clk_smp``  621 each       not yet measured   not yet measured
-6      ``clk_smp``  618            not yet measured   not yet measured
-7      ``clk_mgmt`` 169            not yet measured   not yet measured
+0 to 5 ``clk_smp``  621 each       621 each           not yet measured
+6      ``clk_smp``  618            618                not yet measured
+7      ``clk_mgmt`` 169            169                not yet measured
 ====== ============ ============== ================== ==================
 
-New flops of the late changes join existing chains, so the lengths of the
-revisions can grow.
+Neither late change adds a flop: the rounding patch is combinational, and
+the update guard uses the kept ``STATUS.GUARD`` flops. The lengths of
+revision 1 come from its database of run 013, traced by the scan shift
+simulation.
 
 Hand-off views
 --------------
@@ -288,8 +290,8 @@ stand-in chip stopped on congestion (GRT-0116).
 What was not run
 ----------------
 
-- Views of the two revisions. Their databases are not yet built, and the
-  chain rows above stay open until they are.
+- Views of revision 2. Revision 1's views were built and read back on its
+  database of run 013.
 - Liberty at the typical corner. Only the slow and fast corners are made.
 - Timing models of the capture and shift modes. The models are made from the
   func constraints, so scan shift at the chip level needs flat timing with

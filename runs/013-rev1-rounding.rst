@@ -78,6 +78,11 @@ What failed on the way
   were being changed and was discarded. This run was made in a clean
   checkout of c486450.
 
+The ECO scripts changed twice after c486450 (proved reuse and arrival-based
+placement at 2fd3900, new nets ahead of cells at bc12747). At both commits
+``make rev1`` rebuilt the revision from run 011's database byte for byte
+(DEF and netlist equal), so this sign-off run holds for it.
+
 Not run: the revision has not yet been rebuilt by ``make signoff`` from a
 clean checkout; the sign-off run read the databases through ``-D work`` and
 ``-D base`` from the folder where ``make rev1`` had built them.

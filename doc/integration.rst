@@ -200,15 +200,15 @@ input to scan output through the routed database.
 ====== ============ ============== ================== ==================
 Chain  Clock        Base (run 011) Revision 1         Revision 2
 ====== ============ ============== ================== ==================
-0 to 5 ``clk_smp``  621 each       621 each           not yet measured
-6      ``clk_smp``  618            618                not yet measured
-7      ``clk_mgmt`` 169            169                not yet measured
+0 to 5 ``clk_smp``  621 each       621 each           621 each
+6      ``clk_smp``  618            618                618
+7      ``clk_mgmt`` 169            169                169
 ====== ============ ============== ================== ==================
 
 Neither late change adds a flop: the rounding patch is combinational, and
 the update guard uses the kept ``STATUS.GUARD`` flops. The lengths of
-revision 1 come from its database of run 013, traced by the scan shift
-simulation.
+revisions come from their databases of runs 013 and 014, traced by the
+scan shift simulation.
 
 Hand-off views
 --------------

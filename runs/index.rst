@@ -22,6 +22,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 011 9e0934c     6       final +0.054       0         +0.033     0       0            646,638  `011-clock-leaves-signoff.rst`_
 012 271cb85     6       final +0.054       0         +0.033     0       0            646,638  `012-clean-rebuild-signoff.rst`_
 013 c486450     6       rev1  +0.059       0         +0.033     0       0            646,786  `013-rev1-rounding.rst`_
+014 bc12747     6       rev2  +0.053       0         +0.033     0       0            647,394  `014-rev2-update-guard.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -37,6 +38,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _011-clock-leaves-signoff.rst: 011-clock-leaves-signoff.rst
 .. _012-clean-rebuild-signoff.rst: 012-clean-rebuild-signoff.rst
 .. _013-rev1-rounding.rst: 013-rev1-rounding.rst
+.. _014-rev2-update-guard.rst: 014-rev2-update-guard.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as

@@ -18,7 +18,8 @@ north-east corner.
 
 ## Targets and results
 
-The base design is **signed off**. Run 012, one `make signoff` from a clean
+The base design is **signed off**, and both revisions passed their own
+whole sign-off runs (runs 013 and 014); the release is not yet made. Run 012, one `make signoff` from a clean
 checkout of 271cb85 (frozen RTL of 2c50b12, outline 2,134 x 1,334 um), gave
 `SIGNOFF PASS` for `echo_canceller`, and the own checks passed on the same
 final database. Its figures equal those of run 011 and stand in
@@ -72,12 +73,15 @@ Closed:
 - RTL freeze at commit 2c50b12, with the outline of 2,134 x 1,334 um.
 
 Open:
-- Revision 1 (round half to even) gave `SIGNOFF PASS` in a whole sign-off
-  run on the ECO of run 011's database (run 013), with every own check
-  passing, but not yet from one `make signoff` on a clean checkout.
-- Revision 2 (update guard) passes equivalence, timing and the layout checks
-  in trial runs since 2fd3900, but has no whole sign-off run yet.
-- The release run.
+- Both late changes gave `SIGNOFF PASS` as ECO scripts on the routed
+  database, in the unchanged outline, with every own check passing: revision
+  1 (round half to even, 20 cells, run 013) and revision 2 (update guard,
+  137 cells, no flop added, run 014). Neither has yet been rebuilt by one
+  `make signoff` from a clean checkout; their sign-off runs read the
+  databases that `make rev1` and `make rev2` had built in a clean checkout.
+- Views of revision 2, and the release run: a fresh clone, one
+  `make signoff` over base, `rev1` and `rev2`, then `signoff run --release`
+  on each configuration.
 
 ## Use
 

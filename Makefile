@@ -48,8 +48,8 @@ final: $(FLOW_RESULTS)/6_final.odb
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); $(foreach setting,$(3),echo '$(setting) = $($(setting))';) } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@{ sha256sum $(2); $(foreach setting,$(3),echo '$(setting) = $($(setting))';) } > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1): inputs changed"; fi
 endef
 
 SYNTH_SETTINGS = DESIGN_NAME PLATFORM ADDITIONAL_LEFS ADDITIONAL_LIBS CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
@@ -107,11 +107,17 @@ $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/final.sha256
 	rm -f $@
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
 
+# The final stage writes these after its database. Named here, they are
+# waited for under make -j, not taken as missing sources.
+FINAL_FILES = 6_final.def 6_final.v 6_final.sdc 6_final.gds 6_final.slow.spef 6_final.fast.spef
+$(addprefix $(FLOW_RESULTS)/,$(FINAL_FILES)): $(FLOW_RESULTS)/6_final.odb ;
+
 # CHECKS
 check-floorplan: $(FLOW_RESULTS)/4_place.odb
 	$(OPENROAD) -db $< scripts/check_floorplan.tcl
-include ci.mk
+# ci.mk names the revisions' folders, so it follows revision.mk
 include scan.mk
 include eco.mk
 include revision.mk
+include ci.mk
 include views.mk

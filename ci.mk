@@ -47,13 +47,20 @@ power-sources: $(FLOW_RESULTS)/6_final.odb
 	git diff --exit-code signoff/power_sources.toml
 
 # One design: its results folder and configuration
+# The sign-off run writes the parasitics that the SRAM input report and the
+# path reports read, so they follow it, and run even when its verdict is not
+# a pass; the verdict itself is judged in signoff-run-NAME. With make -j the
+# designs and their checks run side by side.
 define signoff_design
-.PHONY: signoff-$(1) signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
+.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
 signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
 
-signoff-run-$(1): $(2)/6_final.odb
+signoff-exec-$(1): $(2)/6_final.odb
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log
+	signoff run $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
+	tail -n 40 $(SIGNOFF_OUT)/$(1).log
+
+signoff-run-$(1): signoff-exec-$(1)
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(1).log
 
 own-checks-$(1): $(2)/6_final.odb
@@ -63,14 +70,14 @@ own-checks-$(1): $(2)/6_final.odb
 	$(OPENROAD) -db $(2)/6_final.odb scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/netlist_sim/$(1)/floorplan.log
 
 # SRAM inputs at the slow corner, with the sign-off run's parasitics
-sram-pins-$(1): $(2)/6_final.odb
+sram-pins-$(1): $(2)/6_final.odb signoff-exec-$(1)
 	DATABASE=$(2)/6_final.odb SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef \
 		LIBRARIES="$(SLOW_LIB_FILES)" REPORT=$(SIGNOFF_OUT)/$(1)_sram_pins.txt \
 		$(OPENROAD) scripts/sram_pins.tcl
 	cat $(SIGNOFF_OUT)/$(1)_sram_pins.txt
 
 # Worst paths of each mode, setup at the slow corner and hold at the fast
-paths-$(1): $(2)/6_final.odb
+paths-$(1): $(2)/6_final.odb signoff-exec-$(1)
 	@mkdir -p $(SIGNOFF_OUT)/$(1)_paths
 	for mode in func capture shift; do \
 	  CORNER=slow MODE=$$$$mode CHECK=setup LIBRARIES="$(SLOW_LIB_FILES)" DATABASE=$(2)/6_final.odb \
@@ -85,8 +92,8 @@ endef
 $(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
 $(eval $(call signoff_design,rev1,$(REV_WORK)/rev1,signoff/echo_canceller_rev1.toml))
 $(eval $(call signoff_design,rev2,$(REV_WORK)/rev2,signoff/echo_canceller_rev2.toml))
-signoff-base: power-sources
-signoff-run-rev1: $(REV_WORK)/rev1/design.json
-signoff-run-rev2: $(REV_WORK)/rev2/design.json
+signoff-exec-base: power-sources
+signoff-exec-rev1: $(REV_WORK)/rev1/design.json
+signoff-exec-rev2: $(REV_WORK)/rev2/design.json
 signoff-rev1: check-macros-rev1 check-macros-test
 signoff-rev2: check-macros-rev2

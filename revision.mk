@@ -21,8 +21,8 @@ rev-netlists: $(REV_ECO)/01/$(REV_NETLIST) $(REV_ECO)/02/$(REV_NETLIST)
 define rev_stamp
 $(REV_STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(REV_STAMPS)
-	@{ sha256sum $(2); $(foreach setting,$(3),echo '$(setting) = $($(setting))';) } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@{ sha256sum $(2); $(foreach setting,$(3),echo '$(setting) = $($(setting))';) } > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call rev_stamp,eco01,$(wildcard eco/01_rounding/*.patch) eco.mk,REV_SOURCE $(SYNTH_SETTINGS)))
@@ -84,6 +84,9 @@ $(REV_WORK)/rev2/6_final.odb: $(REV_STAMPS)/rev2.sha256
 	rm -f $@
 	ECO_START=$(REV_WORK)/rev1 ECO_RESULTS=$(REV_WORK)/rev2 ECO_NETLIST=$(REV_ECO)/02/$(REV_NETLIST) \
 	  $(OPENROAD) eco/02_update_guard/eco.tcl 2>&1 | tee $(REV_WORK)/rev2/reports/eco.log
+
+# Written after each revision's database, as in the final stage
+$(foreach rev,rev1 rev2,$(eval $(addprefix $(REV_WORK)/$(rev)/,$(FINAL_FILES)): $(REV_WORK)/$(rev)/6_final.odb ;))
 
 # SRAMS KEPT IN PLACE
 # Name, master, location and orientation of every SRAM equal those of the

@@ -46,14 +46,46 @@ power-sources: $(FLOW_RESULTS)/6_final.odb
 	DATABASE=$< OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 	git diff --exit-code signoff/power_sources.toml
 
+# STRICT ANTENNA CHECK
+# signoff's antenna check reads the router's model of the nets, and the kit's
+# antenna deck lets any diode on a net protect its gates, even one that only
+# a higher metal joins. The strict copy of the deck gives no such credit and
+# runs on the streamed GDS, SRAM layouts included; any marker fails. Its bad
+# input is one kit inverter whose input carries a long Metal1 strip.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT = $(BUILD)/antenna
+.PHONY: antenna-bad-test
+
+$(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna_strict.sed
+	@mkdir -p $(@D)
+	sed -f scripts/antenna_strict.sed -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	grep -q "put('has_diode', 0)" $@
+	grep -q '"d" => diode, var =>' $@
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@
+	grep -q "^script_dir = '$(ANTENNA_DECKS)'" $@
+
+define antenna_strict
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+	  -rd report=$(abspath $(ANTENNA_OUT)/$(1).lyrdb) > $(ANTENNA_OUT)/$(1).log 2>&1 && \
+	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/$(1).lyrdb $(ANTENNA_OUT)/$(1).log
+endef
+
+antenna-bad-test: $(ANTENNA_OUT)/strict.drc tests/antenna_bad_gds.py
+	klayout -b -r tests/antenna_bad_gds.py \
+	  -rd kit_gds=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd output=$(ANTENNA_OUT)/bad.gds
+	! { $(call antenna_strict,bad,$(ANTENNA_OUT)/bad.gds,antenna_bad); } > $(ANTENNA_OUT)/bad_markers.log 2>&1
+	cat $(ANTENNA_OUT)/bad_markers.log
+	grep -q "^FAIL  Ant.b_Metal1 in antenna_bad: worst ratio 410" $(ANTENNA_OUT)/bad_markers.log
+
 # One design: its results folder and configuration
 # The sign-off run writes the parasitics that the SRAM input report and the
 # path reports read, so they follow it, and run even when its verdict is not
 # a pass; the verdict itself is judged in signoff-run-NAME. With make -j the
 # designs and their checks run side by side.
 define signoff_design
-.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
-signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1)
+.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1)
 
 signoff-exec-$(1): $(2)/6_final.odb
 	@mkdir -p $(SIGNOFF_OUT)
@@ -76,6 +108,10 @@ sram-pins-$(1): $(2)/6_final.odb signoff-exec-$(1)
 		$(OPENROAD) scripts/sram_pins.tcl
 	cat $(SIGNOFF_OUT)/$(1)_sram_pins.txt
 
+# The strict antenna deck on the design's GDS
+antenna-$(1): $(2)/6_final.gds $(ANTENNA_OUT)/strict.drc
+	$(call antenna_strict,$(1),$(2)/6_final.gds,$(DESIGN_NAME))
+
 # Worst paths of each mode, setup at the slow corner and hold at the fast
 paths-$(1): $(2)/6_final.odb signoff-exec-$(1)
 	@mkdir -p $(SIGNOFF_OUT)/$(1)_paths
@@ -93,6 +129,7 @@ $(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
 $(eval $(call signoff_design,rev1,$(REV_WORK)/rev1,signoff/echo_canceller_rev1.toml))
 $(eval $(call signoff_design,rev2,$(REV_WORK)/rev2,signoff/echo_canceller_rev2.toml))
 signoff-exec-base: power-sources
+signoff-base: antenna-bad-test
 signoff-exec-rev1: $(REV_WORK)/rev1/design.json
 signoff-exec-rev2: $(REV_WORK)/rev2/design.json
 signoff-rev1: check-macros-rev1 check-macros-test

@@ -1,14 +1,8 @@
-"""Counts the markers of the strict antenna deck.
-
-    python3 scripts/antenna_markers.py REPORT.lyrdb RUN.log
-
-Fails on any marker, on a report that does not parse or names another
-deck, and on a log in which the deck did not reach its last rule (Ant.i).
-"""
 import re
 import sys
 import xml.etree.ElementTree as ET
 
+# A report counts only from a deck that reached its last rule
 report, log = sys.argv[1], sys.argv[2]
 with open(log) as handle:
     text = handle.read()

@@ -26,11 +26,14 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 	grep -q "^FAIL  macros" $(CI_OUT)/rotated.log
 
 # SIGN-OFF
-# make signoff builds every stage to GDS and judges the final database with
-# the whole sign-off run and the project's own checks: the scan shift through
-# every chain, the four-state reset check and the floorplan check, each with
-# its bad input. Every part runs even after another fails, and the target
-# fails if any part fails. It takes hours and runs outside CI.
+# make signoff builds the base and both revisions to GDS and judges each
+# final database with the whole sign-off run and the project's own checks:
+# the scan shift through every chain, the four-state reset check, the
+# floorplan check, the SRAM input report, the worst paths of each mode and
+# the strict antenna deck, then builds the views. Each check with a bad input
+# runs it too. Every part runs even after another fails, and the target fails
+# if any part fails. It takes hours and runs outside CI. With make -j3 and
+# SIGNOFF_JOBS=6 the base's checks run beside the revisions' ECOs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
@@ -40,7 +43,7 @@ SIGNOFF_DESIGNS ?= base rev1 rev2
 .PHONY: signoff power-sources
 
 signoff:
-	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_DESIGNS)) views VIEW_DESIGNS="$(SIGNOFF_DESIGNS)"
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_DESIGNS)) views views-bad-test VIEW_DESIGNS="$(SIGNOFF_DESIGNS)"
 
 power-sources: $(FLOW_RESULTS)/6_final.odb
 	DATABASE=$< OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl

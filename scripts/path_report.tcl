@@ -42,13 +42,14 @@ list_paths $out "worst $::env(CHECK) paths, $mode mode, $corner corner (slack ns
     [find_timing_paths -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 
 # LATE CHANGES
-# Rounding: tree 2 register through the carry-in provision to the subtract register
+# Rounding: tree 2 register through the carry-in to the subtract register.
+# The base drives the carry-in from kept tie cells, which revision 1 removes.
 set sums [get_pins -quiet {*.u_fir.*total_*/CLK}]
 set subtract [get_pins -quiet {*.u_sub.residual_pair*/D *.u_sub.saturated_pair*/D}]
-set carry [get_pins -quiet {*.u_carry.u_tie/L_HI}]
-if {![llength $sums] || ![llength $subtract] || ![llength $carry]} {
-    error "rounding path: registers or carry-in provision not found"
+if {![llength $sums] || ![llength $subtract]} {
+    error "rounding path: registers not found"
 }
+puts $out "carry-in tie cells: [llength [get_pins -quiet {*.u_carry.u_tie/L_HI}]]"
 list_paths $out "rounding: tree 2 register to subtract register" \
     [find_timing_paths -path_delay $check -from $sums -to $subtract -group_path_count 4 -endpoint_path_count 1 -sort_by_slack]
 

@@ -7,7 +7,8 @@ its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
 Every measured figure below comes from run 011 (commit 9e0934c), either from
 its routed database, from the views made of it or, for the IR drop, from its
-sign-off run. The budgets come from the constraints of each mode. The two
+sign-off run. The release run 015 (commit 30acb7a) rebuilt the base and gave
+the same figures. The budgets come from the constraints of each mode. The two
 revisions keep the outline, pins, SRAMs and clock tree of the base design, so
 the outline, pin and supply figures hold for them too. Their timing,
 netlists, parasitics and chain lengths come from their own databases.
@@ -140,6 +141,11 @@ Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
 ``clk_mgmt`` fast     169       0.224        0.233        0.248
 ============ ======== ========= ============ ============ ============
 
+The revisions were measured the same way on their views of run 015. Their
+figures differ from the base by at most 7 ps (the slow ``clk_smp`` maximum is
+2.779 ns in revision 1 and 2.780 ns in revision 2, each mean 1.860 ns), so
+the table holds for them.
+
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. The chip's clock for the converters and the AGC must therefore
 reach their registers at the block's mean ``clk_smp`` arrival, and the
@@ -198,7 +204,7 @@ on ``clk_mgmt``, both at 25 MHz. The lengths below were traced from scan
 input to scan output through the routed database.
 
 ====== ============ ============== ================== ==================
-Chain  Clock        Base (run 011) Revision 1         Revision 2
+Chain  Clock        Base (run 011) Revision 1 (015)   Revision 2 (015)
 ====== ============ ============== ================== ==================
 0 to 5 ``clk_smp``  621 each       621 each           621 each
 6      ``clk_smp``  618            618                618
@@ -207,8 +213,8 @@ Chain  Clock        Base (run 011) Revision 1         Revision 2
 
 Neither late change adds a flop: the rounding patch is combinational, and
 the update guard uses the kept ``STATUS.GUARD`` flops. The lengths of
-revisions come from their databases of runs 013 and 014, traced by the
-scan shift simulation.
+revisions come from their databases of run 015, traced by the scan shift
+simulation, and equal those of runs 013 and 014.
 
 Hand-off views
 --------------
@@ -216,7 +222,8 @@ Hand-off views
 ``make views`` builds the views of the base design and of both revisions,
 each from its own routed database, into ``build/views/DESIGN/``. A revision
 that is not yet built stops the target, and ``make views VIEW_DESIGNS=base``
-then builds the base alone. Nothing of it is committed.
+then builds the base alone. Nothing of it is committed. In run 015 the views
+of all three were built and every read-back below passed.
 
 ============================== ============================================ ============================================
 View                           Made by                                      Read back by
@@ -276,22 +283,21 @@ The stand-in chip leaves 240 um beside the block on the west and east and
 210 um on the south and north. It holds the block on the grid of its pins, one
 buffer in the middle of the keep-out for the fuse bank, and all its own pins
 on the north edge, so that most wires run round the block. On the views of
-run 011 the router reached all 128 nets, the two of the buffer inside the
-keep-out included, with no violation.
+run 011, and on those of the base and both revisions in run 015, the router
+reached all 128 nets, the two of the buffer inside the keep-out included,
+with no violation.
 
 ``make views-bad-test`` copies the base views and breaks one at a time: the
 LEF, a model, each netlist and the GDS cut to half their length, a LEF
 without obstructions, a LEF that obstructs the keep-out, a fast model that is
 a copy of the slow one, and a func SDC whose reference register is not in
 the netlist. Every read-back failed on its own broken view when we ran it on
-the views of run 009. With the keep-out obstructed, global routing of the
+the views of run 009, and again on the base views of run 015. With the keep-out obstructed, global routing of the
 stand-in chip stopped on congestion (GRT-0116).
 
 What was not run
 ----------------
 
-- Views of revision 2. Revision 1's views were built and read back on its
-  database of run 013.
 - Liberty at the typical corner. Only the slow and fast corners are made.
 - Timing models of the capture and shift modes. The models are made from the
   func constraints, so scan shift at the chip level needs flat timing with

@@ -23,6 +23,9 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 012 271cb85     6       final +0.054       0         +0.033     0       0            646,638  `012-clean-rebuild-signoff.rst`_
 013 c486450     6       rev1  +0.059       0         +0.033     0       0            646,786  `013-rev1-rounding.rst`_
 014 bc12747     6       rev2  +0.053       0         +0.033     0       0            647,394  `014-rev2-update-guard.rst`_
+015 30acb7a     6       final +0.054       0         +0.033     0       0            646,638  `015-release.rst`_
+015 30acb7a     6       rev1  +0.059       0         +0.033     0       0            646,786  `015-release.rst`_
+015 30acb7a     6       rev2  +0.053       0         +0.033     0       0            647,394  `015-release.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -39,6 +42,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _012-clean-rebuild-signoff.rst: 012-clean-rebuild-signoff.rst
 .. _013-rev1-rounding.rst: 013-rev1-rounding.rst
 .. _014-rev2-update-guard.rst: 014-rev2-update-guard.rst
+.. _015-release.rst: 015-release.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as

@@ -46,14 +46,15 @@ revision 2 ECO script                           12:08       12:41
 sign-off run, base                              11:15       12:14
 sign-off run, revision 1                        11:44       12:36
 sign-off run, revision 2                        12:41       13:42
-own checks, antenna, views, bad inputs          beside the above 13:46
+own checks, antenna, views, bad inputs          11:14       13:46
 ``--release``, base                             12:38       13:10
 ``--release``, revision 1                       13:10       13:40
 ``--release``, revision 2                       13:42       14:10
 =============================================== =========== ===========
 
-The base flow took 64 min, against about 42 min in run 012, because the three
-synthesis runs and then the base sign-off shared the machine with it. The
+The base flow took 64 min, against about 40 min in run 012 at the same 8
+threads, with routing alone at 40 min. This run was on a replaced machine,
+and we did not look further, because the databases are identical. The
 revision 2 script waited 24 min for a job slot of ``make -j3``. Each
 sign-off run spent most of its time in DRC and in the comparison of the RTL
 with the netlist (1,573 s for the base).

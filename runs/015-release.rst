@@ -54,7 +54,7 @@ own checks, antenna, views, bad inputs          11:14       13:46
 
 The base flow took 64 min, against about 40 min in run 012 at the same 8
 threads, with routing alone at 40 min. This run was on a replaced machine,
-and we did not look further, because the databases are identical. The
+and we did not look further, because every figure is identical. The
 revision 2 script waited 24 min for a job slot of ``make -j3``. Each
 sign-off run spent most of its time in DRC and in the comparison of the RTL
 with the netlist (1,573 s for the base).

@@ -71,7 +71,7 @@ strict antenna deck, and for each revision the check that no SRAM moved.
 In the same run the scan shift, four-state, strict antenna, fixed-SRAM and
 view checks each failed on their bad inputs. The floorplan check's bad input
 runs in CI, and the SRAM input report failed on run 009's database (run 010).
-The path reports only list paths, and fail only when they find no path. The
+The path reports only list paths, and fail only when the registers of a late change are missing. The
 revision 1 ECO added 20 cells and removed 4 (149 nets rerouted), and the
 revision 2 ECO added 137, removed 82, resized 3 and moved 3 (544 nets
 rerouted). Neither adds a flop, so the scan chains and clock tree are the

@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "clk_smp", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "clk_mgmt", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_smp_n", "active": "low", "sync": false},

@@ -82,7 +82,7 @@ set_false_path -hold -from [get_ports rst_mgmt_n]
 # synchronized level rises, while the source side holds it. One functional
 # clk_smp period therefore bounds every crossing wire, and hold between the
 # asynchronous clocks has no meaning.
-set crossing_bound 7.142
+set crossing_bound 6.666
 
 # Request level into the first stage of its clk_smp synchronizer
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_mgmt] -to [get_pins {u_bridge_smp.u_sync_request.stage1*/D}]

@@ -1,5 +1,5 @@
 # MODE
-set smp_period 7.142
+set smp_period 6.666
 set mgmt_period 40.0
 
 # Functional operation holds both test inputs low

@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # ABC_AREA selects the script that maps for delay. The default script gives
 # slow logic on this kit.
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN

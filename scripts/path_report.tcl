@@ -7,7 +7,7 @@ foreach library $::env(LIBRARIES) {
 }
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
-set smp_period 7.142
+set smp_period 6.666
 set mgmt_period 40.0
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

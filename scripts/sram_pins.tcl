@@ -8,7 +8,7 @@ foreach library $::env(LIBRARIES) {
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-set smp_period 7.142
+set smp_period 6.666
 set mgmt_period 40.0
 read_sdc constraints/func.sdc
 

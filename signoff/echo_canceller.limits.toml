@@ -10,10 +10,12 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # CLOCKS
+# 150 MHz speed grade for 300 MS/s converters. It also serves the 140 MHz
+# parts, whose targets are otherwise the same.
 [[timing.clock]]
 name = "clk_smp"
 modes = ["func", "capture"]
-period_ns = 7.142
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -149,7 +149,7 @@ foreach corner $corners {
     result [expr {[llength $clocks] == 2}] lib-clocks-$corner "clock pins: $clocks"
 }
 
-create_clock -name clk_smp -period 7.142 [get_ports clk_smp]
+create_clock -name clk_smp -period 6.666 [get_ports clk_smp]
 create_clock -name clk_mgmt -period 40.0 [get_ports clk_mgmt]
 # With ideal clocks OpenSTA takes the model's insertion delay off its arcs,
 # using the first library read at every corner.
@@ -193,7 +193,7 @@ if {[llength $corners] > 1} {
     set arrivals {}
     foreach corner $corners {
         set path [find_timing_paths -path_delay max -corner $corner -to [get_ports {dn_dac_data[0]}]]
-        lappend arrivals [format %.3f [expr {7.142 - [get_property $path slack]}]]
+        lappend arrivals [format %.3f [expr {6.666 - [get_property $path slack]}]]
     }
     result [expr {$arrivals eq [lsort -real -decreasing -unique $arrivals]}] lib-corners \
         "clock to dn_dac_data\[0\] at $corners: $arrivals ns"

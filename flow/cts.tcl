@@ -120,6 +120,134 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 450
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# Each clock gate is a sink of the main tree with a tree of its own below
+# it, and the builder balances the gate's clock pin, not the registers
+# behind it. Timed at 6.666 ns, the release built for 140 MHz clocked the
+# registers behind some gates up to 0.8 ns after the mean, and every path
+# from them lost that skew. Each gate whose registers arrive more than 50 ps
+# after the mean of the registers on the main tree gets a buffer of its own
+# beside its clock pin, and the buffer's input moves up the main tree to the
+# net that brings the gated registers closest to that mean at the slow
+# corner. Only nets driven within 450 um of the gate are taken, the length
+# that the long-wire repair allows.
+proc gated_registers {gate} {
+    set names {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] findMTerm X] ne "NULL"} {
+                lappend queue [[$inst findITerm X] getNet]
+            } else {
+                lappend names [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $names
+}
+
+# Slow-corner latency of every clk_smp register clock pin, by pin name
+proc register_latencies {} {
+    set table [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_smp] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set table [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $table
+}
+
+proc mean_latency {table names} {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+        if {[dict exists $table $name]} {
+            set sum [expr {$sum + [dict get $table $name]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend gates $inst
+        foreach name [gated_registers $inst] {
+            dict set gated $name 1
+        }
+    }
+}
+set latencies [register_latencies]
+set main_registers [lmap name [dict keys $latencies] {expr {[dict exists $gated $name] ? [continue] : $name}}]
+set target [mean_latency $latencies $main_registers]
+
+set gate_buffers {}
+foreach gate $gates {
+    set late [expr {[mean_latency $latencies [gated_registers $gate]] - $target}]
+    if {$late < 0.05} {
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    incr gate_buffer
+    insert_buffer -net [[$clock_pin getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -buffer_name clkbuf_gate_$gate_buffer -net_name clknet_gate_$gate_buffer \
+        -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
+    lappend gate_buffers $gate [[[$clock_pin getNet] getFirstOutput] getInst]
+}
+
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set latencies [register_latencies]
+    set target [mean_latency $latencies $main_registers]
+    foreach {gate buffer} $gate_buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set net [[$buffer findITerm A] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set offset [expr {[mean_latency $latencies [gated_registers $gate]]
+            - [get_property [get_pins [$driver getName]/X] arrival_max_rise]}]
+        set best $net
+        set best_miss inf
+        while 1 {
+            lassign [$driver getLocation] driver_x driver_y
+            if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > 450 * $dbu} {
+                break
+            }
+            set miss [expr {abs([get_property [get_pins [$driver getName]/X] arrival_max_rise] + $offset - $target)}]
+            if {$miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [$input getNet]
+            if {[$net getFirstOutput] eq "NULL"} {
+                break
+            }
+            set driver [[$net getFirstOutput] getInst]
+        }
+        set input [get_pins [$buffer getName]/A]
+        disconnect_pin [[[$buffer findITerm A] getNet] getName] $input
+        connect_pin [$best getName] $input
+    }
+}
+estimate_parasitics -placement
+set latencies [register_latencies]
+set target [mean_latency $latencies $main_registers]
+foreach gate $gates {
+    puts [format "Clock gate %-36s registers %+.3f ns from the main tree mean" [$gate getName] \
+        [expr {[mean_latency $latencies [gated_registers $gate]] - $target}]]
+}
+
 # SRAM CLOCKS
 # The read data leave an SRAM about 5.3 ns after its clock and need a flop
 # beside the macro, and the address and data inputs need 0.85 to 1.16 ns of
@@ -129,7 +257,7 @@ estimate_parasitics -placement
 # have added repeaters behind it. Each SRAM gets a buffer of its own beside
 # its clock pin, for a sharp edge, whose input moves to the net of that
 # chain that brings the SRAM closest to 0.4 ns ahead of the mean register
-# arrival at the slow corner. Chain buffers left without loads go. The
+# arrival at the slow corner. Chain and tree buffers left without loads go. The
 # buffer stands two rows off the macro, because in the row that touches it
 # the cell's n-well came within 1.8 um of the SRAM's (NW.b1).
 set sram_lead 0.4
@@ -186,7 +314,7 @@ while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set output [$inst findITerm X]
-        if {[regexp {^(delaybuf|wire|max_length)} [$inst getName]] && [llength [[$output getNet] getITerms]] == 1} {
+        if {[regexp {^(delaybuf|wire|max_length|clkbuf)} [$inst getName]] && [llength [[$output getNet] getITerms]] == 1} {
             set net [[$output getNet] getName]
             delete_instance [$inst getName]
             delete_net $net

@@ -13,34 +13,57 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
     remove_buffers
 }
 
-# GAIN REGISTERS
-# Both directions register agc_gain, and flat synthesis merges the two
-# registers into the upstream one. Its loads then span the die, and it
-# started the ten worst setup paths of the first routed runs. The downstream
-# register is made again under its RTL name and takes every load whose
-# fanout ends only in downstream registers, SRAMs or ports.
-proc fanout_ends {inst} {
-    set ends {}
+# REGISTERS THAT SERVE BOTH DIRECTIONS
+# A register whose fanout ends in both cancellers drives wires across the
+# die. Flat synthesis merges equal registers of the two directions (the AGC
+# gain register), and the bridge's copy registers serve all eight SRAMs. Such
+# a register gets a copy for each canceller that it is not part of, and each
+# copy takes every load whose fanout ends only in its canceller. An inverter
+# or buffer that serves both is copied along with it. The copy of a merged
+# register takes its RTL name in the other direction, and any other copy is
+# named for its direction. Placement moves each copy to its loads.
+proc side_of {name} {
+    if {[regexp {^(u_dn\.|dn_)} $name]} {
+        return dn
+    }
+    if {[regexp {^(u_up\.|up_)} $name]} {
+        return up
+    }
+    return shared
+}
+
+proc is_end {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dlh|dll|s?lgcp)} [$master getName]]}]
+}
+
+# Fanout ends of one load pin, as a dict of end name to side. Reset pins
+# are left out, so that no reset tree counts.
+proc load_ends {iterm} {
+    set ends [dict create]
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        return $ends
+    }
     set seen [dict create]
-    set queue [list $inst]
+    set queue [list [$iterm getInst]]
     while {[llength $queue]} {
         set queue [lassign $queue current]
-        set master [$current getMaster]
-        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dlh|dll|s?lgcp)} [$master getName]]} {
-            lappend ends [$current getName]
+        if {[is_end $current]} {
+            dict set ends [$current getName] [side_of [$current getName]]
             continue
         }
-        foreach iterm [$current getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        foreach pin [$current getITerms] {
+            set net [$pin getNet]
+            if {![$pin isOutputSignal] || $net eq "NULL"} {
                 continue
             }
             foreach bterm [$net getBTerms] {
-                lappend ends [$bterm getName]
+                dict set ends [$bterm getName] [side_of [$bterm getName]]
             }
             foreach sink [$net getITerms] {
                 set next [$sink getInst]
-                if {[$sink isInputSignal] && ![dict exists $seen $next]} {
+                if {[$sink isInputSignal] && ![dict exists $seen $next]
+                        && [[$sink getMTerm] getName] ni {RESET_B SET_B}} {
                     dict set seen $next 1
                     lappend queue $next
                 }
@@ -50,79 +73,117 @@ proc fanout_ends {inst} {
     return $ends
 }
 
-# Moves each load of a net whose fanout ends only downstream
-proc move_downstream_loads {net own} {
+proc sides {ends} {
+    return [lsort -unique [dict values $ends]]
+}
+
+# Moves each load of net whose fanout ends only on side to target. A shared
+# inverter or buffer gets a copy for that side, which takes its share.
+proc split_loads {net target side} {
+    global block duplicate_cells
     set moved 0
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} {
             continue
         }
-        set ends [fanout_ends [$load getInst]]
-        set downstream [lmap end $ends {regexp {^(u_dn\.|dn_)} $end}]
-        if {[llength $ends] && [lsearch $downstream 0] < 0} {
+        set load_sides [sides [load_ends $load]]
+        if {$load_sides eq [list $side]} {
             $load disconnect
-            $load connect $own
+            $load connect $target
             incr moved
+            continue
+        }
+        set shared [$load getInst]
+        if {$side ni $load_sides || ![regexp {^sg13g2_(inv|buf)_} [[$shared getMaster] getName]]} {
+            continue
+        }
+        incr duplicate_cells
+        set copy [odb::dbInst_create $block [$shared getMaster] "u_$side.duplicate_cell_$duplicate_cells"]
+        set output [odb::dbNet_create $block "u_$side.duplicate_net_$duplicate_cells"]
+        foreach pin [$shared getITerms] {
+            set pin_net [$pin getNet]
+            set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
+            if {[$pin isInputSignal]} {
+                $copy_pin connect $target
+            } elseif {[$pin isOutputSignal]} {
+                $copy_pin connect $output
+                incr moved [split_loads $pin_net $output $side]
+            } elseif {$pin_net ne "NULL"} {
+                $copy_pin connect $pin_net
+            }
         }
     }
     return $moved
 }
 
-set gain_copies 0
-set gain_loads 0
-set gain_inverters 0
+set duplicate_cells 0
+set duplicated {}
+set duplicate_loads 0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_up(\.u_coef\.gain_reg\\?\[(\d+)\\?\].*)$} [$inst getName] -> suffix bit]} {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+            || [regexp {(^|\.)stage\d} $name]} {
         continue
     }
-    set name "u_dn$suffix"
-    if {[$block findInst $name] ne "NULL"} {
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set own [odb::dbNet_create $block "u_dn.u_coef.gain_reg_q_$bit"]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
+    set net [$output getNet]
+    set ends [dict create]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            set ends [dict merge $ends [load_ends $load]]
+        }
+    }
+    set count [dict create dn 0 up 0 shared 0]
+    foreach end_side [dict values $ends] {
+        dict incr count $end_side
+    }
+    if {[dict get $count dn] < 2 || [dict get $count up] < 2} {
+        continue
+    }
+    foreach side {dn up} {
+        if {[side_of $name] eq $side} {
             continue
         }
-        set pin [$copy findITerm [[$iterm getMTerm] getName]]
-        if {![$iterm isOutputSignal]} {
-            $pin connect $net
-            continue
+        set mirror [regsub {^u_(dn|up)\.} $name "u_$side."]
+        if {$mirror eq $name || [$block findInst $mirror] ne "NULL"} {
+            set mirror [regsub {^([^\\\[$]+)} $name "\\1_$side"]
         }
-        $pin connect $own
-        incr gain_loads [move_downstream_loads $net $own]
-
-        # An inverter that serves both directions is copied for the downstream one
-        foreach load [$net getITerms] {
-            set shared_inst [$load getInst]
-            if {![$load isInputSignal] || ![string match sg13g2_inv_* [[$shared_inst getMaster] getName]]
-                || ![regexp {(^|\s)(u_dn\.|dn_)} [fanout_ends $shared_inst]]} {
+        set copy [odb::dbInst_create $block [$inst getMaster] $mirror]
+        set copy_net [odb::dbNet_create $block "[regsub {\$.*} $mirror {}]_q"]
+        if {$copy eq "NULL" || $copy_net eq "NULL"} {
+            error "cannot make the copy $mirror of $name"
+        }
+        foreach pin [$inst getITerms] {
+            set pin_net [$pin getNet]
+            set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
+            if {$pin_net eq "NULL"} {
                 continue
             }
-            incr gain_inverters
-            set inverter [odb::dbInst_create $block [$shared_inst getMaster] "u_dn.u_coef.gain_inv_$gain_inverters"]
-            set inverted [odb::dbNet_create $block "u_dn.u_coef.gain_inv_y_$gain_inverters"]
-            foreach pin [$shared_inst getITerms] {
-                set pin_net [$pin getNet]
-                set copy_pin [$inverter findITerm [[$pin getMTerm] getName]]
-                if {[$pin isInputSignal]} {
-                    $copy_pin connect $own
-                } elseif {[$pin isOutputSignal]} {
-                    $copy_pin connect $inverted
-                    incr gain_loads [move_downstream_loads $pin_net $inverted]
-                } elseif {$pin_net ne "NULL"} {
-                    $copy_pin connect $pin_net
-                }
+            if {[$pin isOutputSignal]} {
+                $copy_pin connect $copy_net
+            } else {
+                $copy_pin connect $pin_net
             }
         }
+        incr duplicate_loads [split_loads $net $copy_net $side]
+        lappend duplicated $mirror $name
     }
-    incr gain_copies
+    # A shared register whose loads all went to its copies goes
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        puts "Register $name left without loads is removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
 }
-puts "Downstream gain registers made again: $gain_copies, with $gain_inverters inverters and $gain_loads loads"
-if {$gain_copies != 4 || $gain_loads < $gain_copies} {
-    error "expected 4 merged gain register bits with their downstream loads"
+puts "Registers copied for the other direction: [expr {[llength $duplicated] / 2}], with $duplicate_cells inverters and buffers and $duplicate_loads loads"
+foreach {name original} $duplicated {
+    puts "  $name"
+}
+if {![llength [lsearch -all -regexp [dict keys $duplicated] {^u_dn\.u_coef\.gain_reg}]]} {
+    error "the merged AGC gain register was not copied for the downstream canceller"
 }
 
 # OUTLINE
@@ -358,5 +419,10 @@ unset_dont_touch [get_cells -hierarchical *.u_carry.u_tie]
 # swapped here. The chains are stitched after global placement.
 source flow/scan.tcl
 replace_scan_flops
+
+# The placement stage finds the copied registers by this mark
+foreach {name original} $duplicated {
+    odb::dbStringProperty_create [$block findInst $name] duplicate_of $original
+}
 
 write_db $::env(FLOW_RESULTS)/2_floorplan.odb

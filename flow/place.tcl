@@ -7,6 +7,33 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# COPIED REGISTERS
+# Each register that the floorplan stage copied for the other direction
+# moves to the centre of its loads, where its wires are short. Its data
+# input comes from the far side, but only a crossing bound or a full period
+# of relaxed logic lies before it.
+set block [ord::get_db_block]
+set moved_copies 0
+foreach inst [$block getInsts] {
+    if {[odb::dbStringProperty_find $inst duplicate_of] eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs]} {
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        incr moved_copies
+    }
+}
+puts "Copied registers moved to their loads: $moved_copies"
+
 # SCAN CHAINS
 stitch_scan_chains $::env(FLOW_REPORTS)/scan_chains.txt
 
@@ -17,7 +44,6 @@ stitch_scan_chains $::env(FLOW_REPORTS)/scan_chains.txt
 # run 009 one such address net ran 64 um and slewed 0.6005 ns against the
 # macro's 0.5952 ns. The short net from buffer to pin is kept out of later
 # repair, so that no hold delay cell lands between them.
-set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set pin_offset 6.0            ;# clear of the row-height blockage at the pin edge
 set sram_input_buffers 0

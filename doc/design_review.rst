@@ -180,3 +180,54 @@ and moderate where it degrades function or removes margin. A test named
      - moderate
      - The residual is ``sat10(adc - floor(estimate))``.
      - ``test=vectors``, ``test=latency``
+
+Speed grade cases (S1 to S4)
+----------------------------
+
+The 150 MHz grade was reviewed in the same way, by a reviewer who had only the
+requirements, the plan and the specification's limits. Each case was checked
+against measured figures before the fix was decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - Scaled from the clock tree stage at 6.25 ns, FIR tree 2 would miss by
+       about 0.1 ns at 6.666 ns, and it is the latency-bound path in front of
+       the rounding change.
+     - none after check
+     - The routed timing at 6.666 ns shows tree 2 with positive slack, so no
+       change is made. The worst tree 2 and rounding paths are recorded for
+       every routed run of the grade.
+     - run 016 (tree 2 and subtract stage in the path table)
+   * - S2
+     - The locked testbench drove 7.142 ns by default, so the power workload
+       could miss the 1% period rule and the IR drop would rest on it.
+     - none after check
+     - The testbench takes ``+period_ns`` from the design file, which gives
+       6.666 ns, so the workload runs at the grade's period unchanged. Power
+       and IR drop are measured again.
+     - sign-off power and ir of each level at 6.666 ns
+   * - S3
+     - The SRAM read path keeps less than 1 ns at 6.666 ns after the
+       clock-to-output, OCV and uncertainty, so any select in front of a read
+       register would fail.
+     - moderate
+     - Every read register is loaded straight from the macro pin, with no
+       select in front of it, and the SRAM clocks lead the registers by about
+       0.4 ns.
+     - run 016 (SRAM read registers in the path table)
+   * - S4
+     - The alignment for the 60 ns leakage path is 4.4 cycles (about 9 samples)
+       at 140 MHz and 5.0 cycles (10 samples) at 150 MHz, so one setting does
+       not fit both grades.
+     - moderate
+     - ``ALIGN`` is a register, set per grade. The specification and the
+       integration notes give both values.
+     - ``test=latency`` at the testbench's own alignments; integration notes

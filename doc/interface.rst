@@ -15,7 +15,7 @@ earlier in bits [9:0] and the later in bits [19:10].
 ============================ ===== ===== ======== =====================================
 Port                         Dir   Width Clock    Use
 ============================ ===== ===== ======== =====================================
-``clk_smp``                  in    1              sample clock, 140 MHz
+``clk_smp``                  in    1              sample clock, 150 MHz
 ``clk_mgmt``                 in    1              configuration clock, 25 MHz
 ``rst_smp_n``                in    1     async    reset of the ``clk_smp`` domain
 ``rst_mgmt_n``               in    1     async    reset of the ``clk_mgmt`` domain

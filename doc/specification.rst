@@ -9,8 +9,9 @@ leakage before it sends its samples on to its own DAC. The estimate comes from
 a polyphase FIR whose coefficients adapt from blocks of captured samples.
 
 The block is built flat, as one level, in IHP SG13G2 with eight SRAMs. Each
-direction takes two 10-bit samples per 140 MHz cycle (280 MS/s) and sends two,
-without stalls. The sample equations, the packet format, the registers, the
+direction takes two 10-bit samples per ``clk_smp`` cycle and sends two,
+without stalls. The block is implemented for the 150 MHz grade (300 MS/s),
+which also serves the 140 MHz products (280 MS/s). The sample equations, the packet format, the registers, the
 memory windows and the outcome of requests that meet are given in the
 *Echo canceller interface* note. We refer to its sections here and do not
 repeat its figures.
@@ -26,9 +27,9 @@ bridge.
 ========= =============== =============== ============= ===========
 Mode      ``clk_smp``     ``clk_mgmt``    ``test_mode`` ``scan_en``
 ========= =============== =============== ============= ===========
-func      7.142 ns        40 ns           0             0
+func      6.666 ns        40 ns           0             0
 shift     40 ns           40 ns           1             1
-capture   7.142 ns        40 ns           1             0
+capture   6.666 ns        40 ns           1             0
 ========= =============== =============== ============= ===========
 
 ============ ================= ================
@@ -37,6 +38,11 @@ Clock        Setup uncertainty Hold uncertainty
 ``clk_smp``  200 ps            50 ps
 ``clk_mgmt`` 1 ns              1 ns
 ============ ================= ================
+
+Release 1.0 was closed at 7.142 ns (140 MHz). The 150 MHz grade keeps the
+uncertainties, the OCV, the port budgets in ns and every cycle count at the
+ports, so a 140 MHz product runs the same block with more slack. Only the
+alignment setting differs between the grades (section Pipeline and latency).
 
 The uncertainties apply in all three modes. Setup and hold are closed at the
 slow corner (1.08 V, 125 C) with 5% OCV, and hold is closed at the fast corner
@@ -214,10 +220,12 @@ both of them at once. The multiply, tree and subtract stages are therefore
 closed by placement and routing, since the two reference buses cross the
 middle of the die beside the SRAM strips.
 
-The shortest analog leakage path is about 60 ns (8.4 cycles, 16.8 samples).
-With the equations of the interface note, the estimate for ``adc[n]`` uses
-``ref[n - 8 - D - k]``, so the leading tap needs ``D`` of about 9 samples.
-This leaves most of the 0 to 31 range for longer paths.
+The shortest analog leakage path is about 60 ns. With the equations of the
+interface note, the estimate for ``adc[n]`` uses ``ref[n - 8 - D - k]``, so
+the leading tap needs ``D`` of 8.4 + 3 - 7 = 4.4 cycles at 140 MHz (about 9
+samples) and 9.0 + 3 - 7 = 5.0 cycles at 150 MHz (10 samples). ``ALIGN`` is
+therefore set per grade, and either value leaves most of the 0 to 31 range
+for longer paths.
 
 The testbench measures these figures at the ports:
 
@@ -294,7 +302,7 @@ instance ``u_macro``) with its BIST port tied off and ``A_DLY`` tied high.
      - 416.64 x 118.78
      - coefficient banks, 24 of 32 bits used
 
-The clock-to-output of these macros is about 5.3 ns of the 7.142 ns period
+The clock-to-output of these macros is about 5.3 ns of the 6.666 ns period
 at the slow corner. Read data must therefore go straight into a flop placed
 beside the macro, with no logic in front of it. That path then keeps about
 0.9 ns of slack.

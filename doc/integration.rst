@@ -223,51 +223,59 @@ Hand-off views
 each from its own routed database, into ``build/views/DESIGN/``. A revision
 that is not yet built stops the target, and ``make views VIEW_DESIGNS=base``
 then builds the base alone. Nothing of it is committed. In run 015 the views
-of all three were built and every read-back below passed.
+of all three were built and every read-back below passed. The capture, shift
+and typical models and the typical SPEF were added later. They have been
+built and read back for the base alone, from its routed database of
+release 1.0.
 
-============================== ============================================ ============================================
-View                           Made by                                      Read back by
-============================== ============================================ ============================================
-``echo_canceller.gds``         copy of the flow's stream, with the SRAM     KLayout, which finds one top cell, the
-                               layouts merged                               outline of the LEF, layers Activ to
-                                                                            TopMetal1 drawn, TopMetal2 empty, both SRAM
-                                                                            cells placed with their devices and a label
-                                                                            on every pin
-``echo_canceller.lef``         ``write_abstract_lef``, with obstructions,   OpenROAD with the kit's LEFs, which finds a
-                               ``OVERLAP`` and antenna areas added by       block macro, a shape on every signal
-                               script                                       pin, supply pins on TopMetal1, obstructions
-                                                                            on Metal1 to TopMetal1 and ``OVERLAP``, and
-                                                                            a gate area on every input. OpenROAD then
-                                                                            routes a stand-in chip (see below) with no
-                                                                            router violation
-``echo_canceller_slow.lib``,   ``write_timing_model`` in one session a      OpenROAD, with the cell in a wrapper and
-``echo_canceller_fast.lib``    corner, from the func SDC without            both models loaded, which finds the pins of
-                               ``set_driving_cell`` and the corner's SPEF,  the LEF, both clock pins, timed paths at
-                               supplies turned into ``pg_pin``              every converter, AGC and configuration pin
-                                                                            at both corners, and a fast clock-to-output
-                                                                            below the slow one
-``echo_canceller.v``           ``write_verilog`` without supplies           Yosys with the cell Liberty
-                                                                            (``hierarchy -check``), and OpenROAD when
-                                                                            it reads the SDC files
-``echo_canceller_power.v``     ``write_verilog -include_pwr_gnd``           Yosys with the kit's LEF macros as cells
-                                                                            (``hierarchy -check``), which also finds
-                                                                            the ``VDD`` and ``VSS`` ports
-``echo_canceller_slow.spef``,  copies of the flow's extraction              OpenROAD, which reads each for the model of
-``echo_canceller_fast.spef``                                                its corner and finds every driver with a
-                                                                            load annotated
-``echo_canceller_func.sdc``,   each mode's constraints read on the routed   OpenROAD with the netlist, which finds every
-``_capture.sdc``,              database with the parasitics of both         pin, port and clock that the file names and
-``_shift.sdc``                 corners, then written by ``write_sdc``       both clocks propagated
-============================== ============================================ ============================================
+================================= ============================================ ============================================
+View                              Made by                                      Read back by
+================================= ============================================ ============================================
+``echo_canceller.gds``            copy of the flow's stream, with the SRAM     KLayout, which finds one top cell, the
+                                  layouts merged                               outline of the LEF, layers Activ to
+                                                                               TopMetal1 drawn, TopMetal2 empty, both SRAM
+                                                                               cells placed with their devices and a label
+                                                                               on every pin
+``echo_canceller.lef``            ``write_abstract_lef``, with obstructions,   OpenROAD with the kit's LEFs, which finds a
+                                  ``OVERLAP`` and antenna areas added by       block macro, a shape on every signal
+                                  script                                       pin, supply pins on TopMetal1, obstructions
+                                                                               on Metal1 to TopMetal1 and ``OVERLAP``, and
+                                                                               a gate area on every input. OpenROAD then
+                                                                               routes a stand-in chip (see below) with no
+                                                                               router violation
+``echo_canceller_func_slow.lib``, ``write_timing_model`` in one session a      OpenROAD, with the cell in a wrapper and
+``_func_typ.lib``,                model, from the mode's SDC without           every model loaded as a corner of its own,
+``_func_fast.lib``,               ``set_driving_cell`` and the corner's SPEF,  which finds one library of the file's name,
+``_capture_slow.lib``,            supplies turned into ``pg_pin``              the pins of the LEF and both clock pins. It
+``_capture_fast.lib``,                                                         finds every converter, AGC and configuration
+``_shift_slow.lib``,                                                           pin timed in func and capture, and every
+``_shift_fast.lib``                                                            scan pin in shift, on the clock of its
+                                                                               interface or chain. In each mode the
+                                                                               clock-to-output must fall from slow to
+                                                                               typical to fast, and capture and shift must
+                                                                               leave less reset slack than func
+``echo_canceller.v``              ``write_verilog`` without supplies           Yosys with the cell Liberty
+                                                                               (``hierarchy -check``), and OpenROAD when
+                                                                               it reads the SDC files
+``echo_canceller_power.v``        ``write_verilog -include_pwr_gnd``           Yosys with the kit's LEF macros as cells
+                                                                               (``hierarchy -check``), which also finds
+                                                                               the ``VDD`` and ``VSS`` ports
+``echo_canceller_slow.spef``,     copies of the flow's extraction, and for     OpenROAD, which reads each for the models of
+``_typ.spef``, ``_fast.spef``     typical the slow copy with ``*C_UNIT 1 PF``  its corner and finds every driver with a
+                                                                               load annotated
+``echo_canceller_func.sdc``,      each mode's constraints read on the routed   OpenROAD with the netlist, which finds every
+``_capture.sdc``,                 database with the parasitics of both         pin, port and clock that the file names and
+``_shift.sdc``                    corners, then written by ``write_sdc``       both clocks propagated
+================================= ============================================ ============================================
 
 Notes on the views:
 
 - The netlist without supplies is the one for simulation and for timing with
   the SPEF. The netlist with supplies is for LVS at the chip level. Neither
   holds fill cells.
-- Both SPEF files come from one extraction with the platform's rules. The
-  slow file scales every capacitance by 1.12 and the fast file by 0.88 through
-  its ``*C_UNIT`` line.
+- The three SPEF files come from one extraction with the platform's rules.
+  The slow file scales every capacitance by 1.12 and the fast file by 0.88
+  through its ``*C_UNIT`` line, and the typical file scales by 1.
 - The SDC files are self-contained. ``write_sdc`` resolves the mean-arrival
   reference registers, the periods and the common constraints into plain
   commands, so no other file is sourced. The reasons for each exception stand
@@ -275,6 +283,16 @@ Notes on the views:
 - The Liberty models hold scalar setup and hold values and clock-to-output
   tables over load. They carry no OCV derate, because ``write_timing_model``
   sets the derates aside, so the chip applies its own.
+- Each model's library is named after its file (``echo_canceller_shift_slow``
+  in ``echo_canceller_shift_slow.lib``). The typical models use the kit's
+  1.20 V, 25 C libraries of the cells and SRAMs.
+- The models of all three modes have the same arcs, because the setup
+  checks of the scan flops do not depend on the scan enable. The capture and
+  shift models agree to within 0.1 ps. They differ from the func models at
+  the resets, which reach every flop of their domain when ``test_mode`` is
+  high. In the base models of release 1.0 at the slow corner, ``rst_smp_n``
+  needs 2.54 ns of setup to ``clk_smp`` in capture and shift, and -1.49 ns
+  in func.
 - The reports folder beside the views holds the measured insertion delays,
   the chain lengths, the pin and strap figures of these notes, and the log of
   every read-back.
@@ -289,19 +307,21 @@ with no violation.
 
 ``make views-bad-test`` copies the base views and breaks one at a time: the
 LEF, a model, each netlist and the GDS cut to half their length, a LEF
-without obstructions, a LEF that obstructs the keep-out, a fast model that is
-a copy of the slow one, and a func SDC whose reference register is not in
-the netlist. Every read-back failed on its own broken view when we ran it on
-the views of run 009, and again on the base views of run 015. With the keep-out obstructed, global routing of the
+without obstructions, a LEF that obstructs the keep-out, a fast func model
+that is a copy of the slow one, a shift model that is a copy of the func one,
+each under the library name of the model it replaces, and a func SDC whose
+reference register is not in the netlist. Every read-back failed on its own
+broken view when we ran it on the views of run 009, and again on the base
+views of run 015. The copied shift model was added later and failed on the
+base views of release 1.0. With the keep-out obstructed, global routing of the
 stand-in chip stopped on congestion (GRT-0116).
 
 What was not run
 ----------------
 
-- Liberty at the typical corner. Only the slow and fast corners are made.
-- Timing models of the capture and shift modes. The models are made from the
-  func constraints, so scan shift at the chip level needs flat timing with
-  the shift SDC, the netlist and the SPEF.
+- The capture, shift and typical models and the typical SPEF of the
+  revisions. They have been made for the base alone.
+- Capture and shift models at the typical corner. Only func is made there.
 - A chip-level antenna check and a placement check with the fuse bank in
   the keep-out. The stand-in chip places its buffer by hand and only routes.
 - DRC and LVS of the GDS copy itself. The copy is byte for byte the flow's

@@ -1,6 +1,5 @@
 set views $::env(VIEW_DIR)
 set name $::env(DESIGN_NAME)
-set corners $::env(VIEW_CORNERS)
 set failed 0
 
 proc result {ok item detail} {
@@ -121,8 +120,8 @@ foreach library [[ord::get_db] getLibs] {
 close $file
 
 # TIMING MODELS
-# The cell is placed in a wrapper and linked with both corners' models. It
-# must give timed paths at its sample and configuration pins at each corner.
+# The cell is placed in a wrapper and linked with every model, each as a
+# corner of its own. Each model must time the pins that its mode uses.
 set ports [verilog_ports $master 0]
 set buses [dict keys [dict filter $ports script {port fields} {expr {$port ne [lindex [dict get $fields bits] 0]}}]]
 set wrapper $views/reports/${name}_wrapper.v
@@ -131,22 +130,29 @@ puts $file "module ${name}_wrapper ([join [dict keys $ports] {, }]);\n[declarati
 puts $file "  $name u_block ([join [lmap port [dict keys $ports] {format ".%s(%s)" $port $port}] {, }]);\nendmodule"
 close $file
 
-define_corners {*}$corners
-foreach corner $corners {
-    read_liberty -corner $corner $views/${name}_$corner.lib
+set models $::env(VIEW_MODELS)
+define_corners {*}$models
+foreach model $models {
+    read_liberty -corner $model $views/${name}_$model.lib
 }
 read_verilog $wrapper
 link_design ${name}_wrapper
 
-foreach corner $corners {
-    set cell [get_lib_cells ${name}_$corner/$name]
+# A copied model keeps the library name of its source, and OpenSTA then
+# holds two libraries of one name, so each name must give exactly one cell.
+foreach model $models {
+    set cell [get_lib_cells -quiet ${name}_$model/$name]
+    result [expr {[llength $cell] == 1}] lib-name-$model "cells $name in a library ${name}_$model: [llength $cell]"
+    if {[llength $cell] != 1} {
+        continue
+    }
     set model_pins [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]]
     set extra [lmap pin $model_pins {expr {$pin in $signal_pins || $pin in $buses ? [continue] : $pin}}]
     set absent [lmap pin $signal_pins {expr {$pin in $model_pins ? [continue] : $pin}}]
-    result [expr {![llength $extra] && ![llength $absent]}] lib-pins-$corner \
+    result [expr {![llength $extra] && ![llength $absent]}] lib-pins-$model \
         "[llength $model_pins] pins[expr {[llength $extra] ? ", not in the LEF: [lrange $extra 0 4]" : ""}][expr {[llength $absent] ? ", missing: [lrange $absent 0 4]" : ""}]"
-    set clocks [lmap pin {clk_smp clk_mgmt} {expr {[get_property [get_lib_pins ${name}_$corner/$name/$pin] is_clock] ? $pin : [continue]}}]
-    result [expr {[llength $clocks] == 2}] lib-clocks-$corner "clock pins: $clocks"
+    set clocks [lmap pin {clk_smp clk_mgmt} {expr {[get_property [get_lib_pins ${name}_$model/$name/$pin] is_clock] ? $pin : [continue]}}]
+    result [expr {[llength $clocks] == 2}] lib-clocks-$model "clock pins: $clocks"
 }
 
 create_clock -name clk_smp -period 6.666 [get_ports clk_smp]
@@ -154,49 +160,98 @@ create_clock -name clk_mgmt -period 40.0 [get_ports clk_mgmt]
 # With ideal clocks OpenSTA takes the model's insertion delay off its arcs,
 # using the first library read at every corner.
 set_propagated_clock [all_clocks]
-set_input_delay 0 -clock clk_smp [get_ports {dn_adc_data* up_adc_data* agc_gain*}]
-set_input_delay 0 -clock clk_mgmt [get_ports {cfg_rx_data* cfg_rx_valid cfg_tx_ready}]
-set_output_delay 0 -clock clk_smp [get_ports {dn_dac_data* up_dac_data*}]
-set_output_delay 0 -clock clk_mgmt [get_ports {cfg_rx_ready cfg_tx_data* cfg_tx_valid}]
+set smp_scan_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+set smp_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+set_input_delay 0 -clock clk_smp [get_ports [list dn_adc_data* up_adc_data* agc_gain* rst_smp_n {*}$smp_scan_in]]
+set_input_delay 0 -clock clk_mgmt [get_ports {cfg_rx_data* cfg_rx_valid cfg_tx_ready rst_mgmt_n scan_in[7]}]
+set_output_delay 0 -clock clk_smp [get_ports [list dn_dac_data* up_dac_data* {*}$smp_scan_out]]
+set_output_delay 0 -clock clk_mgmt [get_ports {cfg_rx_ready cfg_tx_data* cfg_tx_valid scan_out[7]}]
 
-foreach corner $corners {
-    foreach {from to clock} {
-        dn_adc_data* "" clk_smp
-        up_adc_data* "" clk_smp
-        agc_gain* "" clk_smp
-        cfg_rx_data* "" clk_mgmt
-        "" dn_dac_data* clk_smp
-        "" up_dac_data* clk_smp
-        "" cfg_tx_data* clk_mgmt
-    } {
+# PORT PATHS
+# Ports that each mode must time, with the model's clock at each. That is
+# the capturing clock at an input and the launching clock at an output.
+set functional_ports {
+    dn_adc_data* clk_smp
+    up_adc_data* clk_smp
+    agc_gain* clk_smp
+    cfg_rx_data* clk_mgmt
+    dn_dac_data* clk_smp
+    up_dac_data* clk_smp
+    cfg_tx_data* clk_mgmt
+}
+set scan_ports [list $smp_scan_in clk_smp {scan_in[7]} clk_mgmt $smp_scan_out clk_smp {scan_out[7]} clk_mgmt]
+set timed_ports [dict create func $functional_ports capture $functional_ports shift $scan_ports]
+
+foreach model $models {
+    set mode [lindex [split $model _] 0]
+    foreach {pattern clock} [dict get $timed_ports $mode] {
+        set pins [get_ports $pattern]
+        set label [expr {[llength $pattern] > 1 ? "[lindex $pattern 0] to [lindex $pattern end]" : $pattern}]
+        if {[get_property [lindex $pins 0] direction] eq "input"} {
+            set side -from
+            set model_clock endpoint_clock
+        } else {
+            set side -to
+            set model_clock startpoint_clock
+        }
         foreach delay {max min} {
-            set arguments [list -path_delay $delay -corner $corner -group_path_count 1000]
-            if {$from ne ""} {
-                lappend arguments -from [get_ports $from]
-                set ends [llength [get_ports $from]]
-            } else {
-                lappend arguments -to [get_ports $to]
-                set ends [llength [get_ports $to]]
-            }
-            set paths [find_timing_paths {*}$arguments]
-            set timed [lmap path $paths {expr {[get_name [get_property $path endpoint_clock]] eq $clock ? $path : [continue]}}]
-            result [expr {[llength $timed] == $ends}] "paths-$corner" \
-                "$delay $from$to: [llength $timed] of $ends timed on $clock"
+            set paths [find_timing_paths -path_delay $delay -corner $model -group_path_count 1000 $side $pins]
+            set timed [lmap path $paths {expr {[get_name [get_property $path $model_clock]] eq $clock ? $path : [continue]}}]
+            result [expr {[llength $timed] == [llength $pins]}] paths-$model \
+                "$delay $label: [llength $timed] of [llength $pins] timed on $clock"
         }
     }
 }
 
+# CORNERS
 # A fast model written with the slow corner loaded as well gets the slow
-# clock-to-output, so each corner's output must come earlier than the one
-# listed before it.
-if {[llength $corners] > 1} {
+# clock-to-output, so in each mode every corner's output must come earlier
+# than the one listed before it.
+set probes {func dn_dac_data[0] capture dn_dac_data[0] shift scan_out[0]}
+dict for {mode output} $probes {
+    set mode_models [lsearch -all -inline -glob $models ${mode}_*]
     set arrivals {}
-    foreach corner $corners {
-        set path [find_timing_paths -path_delay max -corner $corner -to [get_ports {dn_dac_data[0]}]]
-        lappend arrivals [format %.3f [expr {6.666 - [get_property $path slack]}]]
+    foreach model $mode_models {
+        set path [find_timing_paths -path_delay max -corner $model -to [get_ports $output]]
+        if {[llength $path]} {
+            lappend arrivals [format %.3f [expr {6.666 - [get_property $path slack]}]]
+        } else {
+            lappend arrivals none
+        }
     }
-    result [expr {$arrivals eq [lsort -real -decreasing -unique $arrivals]}] lib-corners \
-        "clock to dn_dac_data\[0\] at $corners: $arrivals ns"
+    set ordered [expr {[llength $mode_models] > 1 && "none" ni $arrivals && $arrivals eq [lsort -real -decreasing -unique $arrivals]}]
+    result $ordered lib-corners "$mode, clock to $output at [lmap model $mode_models {lindex [split $model _] end}]: $arrivals ns"
+}
+
+# MODES
+# With test_mode high each reset pin reaches every flop of its domain, not
+# only its synchronizer, so capture and shift must need the reset earlier
+# than func. Capture and shift give the same arcs to within 0.1 ps, because
+# the scan flops' setup checks do not depend on their scan enable.
+set test_corners [lmap model [lsearch -all -inline -regexp $models {^(capture|shift)_}] {lindex [split $model _] end}]
+foreach corner [lsort -unique $test_corners] {
+    set test_models [lsearch -all -inline -regexp $models "^(capture|shift)_$corner\$"]
+    set earlier 1
+    set figures {}
+    foreach reset {rst_smp_n rst_mgmt_n} {
+        set slacks {}
+        foreach model [list func_$corner {*}$test_models] {
+            set path [find_timing_paths -path_delay max -corner $model -from [get_ports $reset]]
+            if {[llength $path]} {
+                lappend slacks [format %.3f [get_property $path slack]]
+            } else {
+                lappend slacks none
+            }
+        }
+        set func_slack [lindex $slacks 0]
+        foreach slack [lrange $slacks 1 end] {
+            if {$func_slack eq "none" || $slack eq "none" || $slack >= $func_slack} {
+                set earlier 0
+            }
+        }
+        lappend figures "$reset [join $slacks /]"
+    }
+    result $earlier lib-modes-$corner "reset slack in func/[join [lmap model $test_models {lindex [split $model _] 0}] /]: [join $figures {, }] ns"
 }
 
 puts "[expr {$failed ? "VIEWS FAIL" : "VIEWS PASS"}]: $views"

@@ -8,7 +8,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 read_lef $views/$name.lef
-read_liberty $views/${name}_slow.lib
+read_liberty $views/${name}_func_slow.lib
 
 # STAND-IN CHIP
 # The wrapper of check_views.tcl with one buffer for the fuse bank, whose

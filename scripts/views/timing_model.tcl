@@ -1,6 +1,7 @@
 set results $::env(VIEW_RESULTS)
 set views $::env(VIEW_DIR)
 set name $::env(DESIGN_NAME)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 
 # One corner a session. With several corners loaded, the fast model gets the
@@ -11,8 +12,8 @@ foreach library $::env(LIBRARIES) {
 read_db $results/6_final.odb
 
 # The driving cell of the clock pins would be counted into every arc of the
-# model, so the functional constraints are read without set_driving_cell.
-set file [open $views/${name}_func.sdc]
+# model, so the mode's constraints are read without set_driving_cell.
+set file [open $views/${name}_$mode.sdc]
 set constraints [read $file]
 close $file
 set kept {}
@@ -25,9 +26,9 @@ foreach line [split $constraints \n] {
     }
 }
 if {!$dropped} {
-    error "no set_driving_cell in ${name}_func.sdc"
+    error "no set_driving_cell in ${name}_$mode.sdc"
 }
-set model_sdc $views/reports/model_$corner.sdc
+set model_sdc $views/reports/model_${mode}_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join $kept \n]
 close $file
@@ -59,26 +60,27 @@ puts "Parasitics: $count drivers without a load, every other driver annotated"
 # Latency from the clock port to each register's clock pin, midway between
 # early and late, with an ideal edge at the port as the model sees it
 source /opt/signoff/sdc.tcl
-set report [open $views/reports/clocks_$corner.txt w]
+set report [open $views/reports/clocks_${mode}_$corner.txt w]
 foreach clock {clk_smp clk_mgmt} {
     lassign [::clock_arrival::measure $clock] clock_name pins means
     set latencies {}
     dict for {pin corners} $pins {
         lappend latencies [lindex [dict values $corners] 0]
     }
-    puts $report [format "%s %s registers %d min %.3f mean %.3f max %.3f ns" $corner $clock [llength $latencies] \
+    puts $report [format "%s %s %s registers %d min %.3f mean %.3f max %.3f ns" $mode $corner $clock [llength $latencies] \
         [expr {[tcl::mathfunc::min {*}$latencies] * 1e9}] [mean_clock_arrival $clock] \
         [expr {[tcl::mathfunc::max {*}$latencies] * 1e9}]]
 }
 close $report
 
 # MODEL
-write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
+set model ${name}_${mode}_$corner
+write_timing_model -library_name $model -cell_name $name $views/$model.lib
 
 # SUPPLY PINS
 # The model lists the supply ports as plain inputs. They become pg_pins, so
 # that the cell has the same signal pins as the netlist without supplies.
-set file [open $views/${name}_$corner.lib]
+set file [open $views/$model.lib]
 set text [read $file]
 close $file
 if {![regexp -indices {\n *nom_voltage *: *([0-9.]+);\n} $text line voltage]} {
@@ -95,6 +97,6 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
     }
     set text [string map [list $pin $pg_pin] $text]
 }
-set file [open $views/${name}_$corner.lib w]
+set file [open $views/$model.lib w]
 puts -nonewline $file $text
 close $file

@@ -29,11 +29,12 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 # make signoff builds the base and both revisions to GDS and judges each
 # final database with the whole sign-off run and the project's own checks:
 # the scan shift through every chain, the four-state reset check, the
-# floorplan check, the SRAM input report, the worst paths of each mode and
-# the strict antenna deck, then builds the views. Each check with a bad input
-# runs it too. Every part runs even after another fails, and the target fails
-# if any part fails. It takes hours and runs outside CI. With make -j3 and
-# SIGNOFF_JOBS=6 the base's checks run beside the revisions' ECOs.
+# floorplan check, the SRAM input report, the worst paths of each mode, the
+# register latency report and the strict antenna deck, then builds the
+# views. Each check with a bad input runs it too. Every part runs even after
+# another fails, and the target fails if any part fails. It takes hours and
+# runs outside CI. With make -j3 and SIGNOFF_JOBS=6 the base's checks run
+# beside the revisions' ECOs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
@@ -87,8 +88,8 @@ antenna-bad-test: $(ANTENNA_OUT)/strict.drc tests/antenna_bad_gds.py
 # a pass; the verdict itself is judged in signoff-run-NAME. With make -j the
 # designs and their checks run side by side.
 define signoff_design
-.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1)
-signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1)
+.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1)
 
 signoff-exec-$(1): $(2)/6_final.odb
 	@mkdir -p $(SIGNOFF_OUT)
@@ -110,6 +111,14 @@ sram-pins-$(1): $(2)/6_final.odb signoff-exec-$(1)
 		LIBRARIES="$(SLOW_LIB_FILES)" REPORT=$(SIGNOFF_OUT)/$(1)_sram_pins.txt \
 		$(OPENROAD) scripts/sram_pins.tcl
 	cat $(SIGNOFF_OUT)/$(1)_sram_pins.txt
+
+# Register clock latency by clock and by clock gate, and the gates' enables,
+# with the sign-off run's parasitics
+skew-$(1): $(2)/6_final.odb signoff-exec-$(1)
+	DATABASE=$(2)/6_final.odb SPEF_SLOW=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef \
+		SPEF_FAST=$(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef REPORT=$(SIGNOFF_OUT)/$(1)_clock_skew.txt \
+		$(OPENROAD) scripts/clock_skew.tcl
+	cat $(SIGNOFF_OUT)/$(1)_clock_skew.txt
 
 # The strict antenna deck on the design's GDS
 antenna-$(1): $(2)/6_final.gds $(ANTENNA_OUT)/strict.drc

@@ -89,4 +89,21 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
             [expr {$mean - [dict get $means clk_smp $corner]}]]
     }
 }
+
+# Enable of each clock gate: setup slack at the slow corner, the cell that
+# drives it, the load of its net and the slew at the gate
+puts $out ""
+puts $out [format "%-40s %8s %-22s %9s %9s" "clock gate" slack "enable driver" "load fF" "slew ns"]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+    }
+    set enable [get_pins [$inst getName]/GATE]
+    set path [lindex [find_timing_paths -to $enable -path_delay max -corner slow] 0]
+    set driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+    set net [get_nets -of_objects $enable]
+    puts $out [format "%-40s %+8.3f %-22s %9.1f %9.3f" [$inst getName] [get_property $path slack] \
+        [[[$driver getInst] getMaster] getName] [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}] \
+        [get_property $enable slew_max]]
+}
 close $out

@@ -26,6 +26,8 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 015 30acb7a     6       final +0.054       0         +0.033     0       0            646,638  `015-release.rst`_
 015 30acb7a     6       rev1  +0.059       0         +0.033     0       0            646,786  `015-release.rst`_
 015 30acb7a     6       rev2  +0.053       0         +0.033     0       0            647,394  `015-release.rst`_
+016 94a6286     6       final +0.088       0         +0.033     0       0            657,252  `016-grade-150-base.rst`_
+016 94a6286     6       rev1  +0.068       0         +0.045     \-      0            \-       `016-grade-150-base.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -43,6 +45,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _013-rev1-rounding.rst: 013-rev1-rounding.rst
 .. _014-rev2-update-guard.rst: 014-rev2-update-guard.rst
 .. _015-release.rst: 015-release.rst
+.. _016-grade-150-base.rst: 016-grade-150-base.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as
@@ -51,3 +54,8 @@ own report, not a sign-off run.
 
 \*\* Run 008 had the flow of 75d10d5 without the scan change of b1162f1 and
 the keep-out rounding, on run 007's database.
+
+From run 016 on, ``clk_smp`` is 6.666 ns (150 MHz). Run 016 had the
+flow of faea259, run stage by stage outside ``make``, and its base was judged
+at 94a6286, whose flow is the same. Its revision 1 row is the flow's timing
+after the ECO, since that sign-off run was stopped.

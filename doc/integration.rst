@@ -5,10 +5,10 @@ Echo canceller integration notes
 macro. It holds the two cancellers, the packet engine and eight SRAMs, has
 its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
-Every measured figure below comes from run 011 (commit 9e0934c), either from
-its routed database, from the views made of it or, for the IR drop, from its
-sign-off run. The release run 015 (commit 30acb7a) rebuilt the base and gave
-the same figures. The budgets come from the constraints of each mode. The two
+Every measured figure below comes from run 017 (commit 94a6286, release
+1.1 at 150 MHz), either from its routed databases, from the views made of
+them or, for the IR drop, from its sign-off runs. The budgets come from the
+constraints of each mode. The two
 revisions keep the outline, pins, SRAMs and clock tree of the base design, so
 the outline, pin and supply figures hold for them too. Their timing,
 netlists, parasitics and chain lengths come from their own databases.
@@ -17,7 +17,7 @@ Outline and keep-out
 --------------------
 
 ================================ =====================================
-Item                             Run 011
+Item                             Run 017
 ================================ =====================================
 die                              2,134 x 1,334 um, origin at (0, 0)
 core                             (17.76, 18.90) to (2,116.32, 1,315.44) um
@@ -107,10 +107,10 @@ such crossing (441 on ``VDD``, 434 on ``VSS``). A coarser chip grid raises
 the block's drop, and the figure below no longer holds.
 
 ============ ============ ==================
-Rail         Limit        Run 011
+Rail         Limit        Run 017
 ============ ============ ==================
-``VDD``      3%           0.095%
-``VSS``      3%           0.084%
+``VDD``      3%           0.104%
+``VSS``      3%           0.096%
 ============ ============ ==================
 
 The 3% is the block's share of the supply drop, because the drops of the chip
@@ -120,31 +120,33 @@ less the block's measured figure.
 Clocks and resets
 -----------------
 
-``clk_smp`` comes from the converters at 140 MHz and ``clk_mgmt`` from the
-telemetry link at 25 MHz. They are asynchronous to each other, and each
-crossing inside the block passes a synchronizer or a held payload. Both
-resets are asynchronous and active low, and each is released inside the
-block through a synchronizer of its own domain.
+``clk_smp`` comes from the converters at up to 150 MHz and ``clk_mgmt`` from
+the telemetry link at 25 MHz. The two clocks are asynchronous to each other,
+and each crossing inside the block passes a synchronizer or a held payload.
+The block is closed at 6.666 ns (150 MHz), so it serves the 140 MHz products
+as well. Both resets are asynchronous and active low, and each is released
+inside the block through a synchronizer of its own domain.
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
-We measured it on run 011 with each corner's parasitics in a session of its
-own, with an ideal edge at the pin (no driving cell) and the 5% OCV of the
+We measured it on the views of run 017 with each corner's parasitics in a
+session of its own, with an ideal edge at the pin (no driving cell) and the 5% OCV of the
 constraints. Each register counts midway between its early and late
 arrival. SRAM clock pins and clock gates are not among the registers.
 
 ============ ======== ========= ============ ============ ============
 Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
 ============ ======== ========= ============ ============ ============
-``clk_smp``  slow     4,344     1.638        1.861        2.786
-``clk_smp``  fast     4,344     0.693        0.782        1.116
-``clk_mgmt`` slow     169       0.521        0.544        0.581
-``clk_mgmt`` fast     169       0.224        0.233        0.248
+``clk_smp``  slow     4,429     1.698        1.913        2.719
+``clk_smp``  typical  4,429     1.062        1.199        1.683
+``clk_smp``  fast     4,429     0.712        0.807        1.106
+``clk_mgmt`` slow     169       0.594        0.610        0.640
+``clk_mgmt`` typical  169       0.373        0.383        0.400
+``clk_mgmt`` fast     169       0.250        0.256        0.265
 ============ ======== ========= ============ ============ ============
 
-The revisions were measured the same way on their views of run 015. Their
-figures differ from the base by at most 7 ps (the slow ``clk_smp`` maximum is
-2.779 ns in revision 1 and 2.780 ns in revision 2, each mean 1.860 ns), so
-the table holds for them.
+The revisions were measured the same way on their views of run 017. Their
+figures differ from the base by at most 10 ps (the slow ``clk_smp`` maximum is 2.709 ns in revision 1 and 2.710 ns in revision 2, each mean 1.912 or 1.913 ns), so the table holds for
+them.
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. The chip's clock for the converters and the AGC must therefore
@@ -152,7 +154,7 @@ reach their registers at the block's mean ``clk_smp`` arrival, and the
 telemetry link's clock at the mean ``clk_mgmt`` arrival.
 
 The Liberty models hold the insertion delay inside their arcs and also give
-it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.383 and 2.786 ns
+it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.501 and 2.719 ns
 for ``clk_smp`` at the slow corner). The minimum is lower than in the table
 because the model also counts the SRAM clock pins and has no OCV derate. The
 chip's tree must treat the block's clock pins as sinks with that latency
@@ -166,6 +168,25 @@ every corner. In our trial on the views of run 009, with ideal clocks and both m
 fast arrival at ``dn_dac_data[0]`` came out at -1.60 ns, which is the fast
 clock-to-output of 1.115 ns less the slow tree path of 2.716 ns. With
 propagated clocks it was 1.115 ns.
+
+Alignment setting
+-----------------
+
+The alignment register of each direction (``ALIGN`` in the interface note)
+must match the grade of the converters, because the leakage path is fixed in
+ns and the pipeline in cycles. For the shortest leakage path of about 60 ns
+the leading tap needs these settings:
+
+============ ============ =================== =====================
+Grade        ``clk_smp``  Leakage path        ``ALIGN``
+============ ============ =================== =====================
+140 MHz      7.142 ns     8.4 cycles          4.4 cycles, 9 samples
+150 MHz      6.666 ns     9.0 cycles          5.0 cycles, 10 samples
+============ ============ =================== =====================
+
+Each setting is the leakage path plus the 3 cycles from ADC to DAC, less the
+7 cycles from reference to estimate. A longer leakage path takes a larger
+setting, up to 31 samples.
 
 Port budgets
 ------------
@@ -183,11 +204,11 @@ Ports                                            Clock      func    capture shif
 ``dn_dac_data``, ``up_dac_data`` (out)           clk_smp    2.9 ns  2.9 ns  10 ns
 ``agc_gain`` (in)                                clk_smp    3.6 ns  3.6 ns  10 ns
 ``cfg_rx_*``, ``cfg_tx_*``                       clk_mgmt   20 ns   20 ns   20 ns
-``scan_in[6:0]``, ``scan_out[6:0]``              clk_smp    1.79 ns 1.79 ns 10 ns
+``scan_in[6:0]``, ``scan_out[6:0]``              clk_smp    1.67 ns 1.67 ns 10 ns
 ``scan_in[7]``, ``scan_out[7]``                  clk_mgmt   10 ns   10 ns   10 ns
 ================================================ ========== ======= ======= =======
 
-``clk_smp`` runs at 7.142 ns in func and capture and at 40 ns in shift, where
+``clk_smp`` runs at 6.666 ns in func and capture and at 40 ns in shift, where
 each budget becomes a quarter of the period. ``clk_mgmt`` runs at 40 ns in
 every mode. The resets have no budget. Each is bounded by one period of its
 own clock in that mode, from the pin and with no hold check, because it
@@ -204,17 +225,22 @@ on ``clk_mgmt``, both at 25 MHz. The lengths below were traced from scan
 input to scan output through the routed database.
 
 ====== ============ ============== ================== ==================
-Chain  Clock        Base (run 011) Revision 1 (015)   Revision 2 (015)
+Chain  Clock        Base (run 017) Revision 1 (017)   Revision 2 (017)
 ====== ============ ============== ================== ==================
-0 to 5 ``clk_smp``  621 each       621 each           621 each
-6      ``clk_smp``  618            618                618
+0, 1   ``clk_smp``  633 each       633 each           633 each
+2      ``clk_smp``  634            634                634
+3      ``clk_smp``  632            632                632
+4, 5   ``clk_smp``  633 each       633 each           633 each
+6      ``clk_smp``  631            631                631
 7      ``clk_mgmt`` 169            169                169
 ====== ============ ============== ================== ==================
 
 Neither late change adds a flop: the rounding patch is combinational, and
 the update guard uses the kept ``STATUS.GUARD`` flops. The lengths of
-revisions come from their databases of run 015, traced by the scan shift
-simulation, and equal those of runs 013 and 014.
+revisions come from their databases of run 017, traced by the scan shift
+simulation, and equal those of the base. The base has 85 flops more than in
+release 1.0, because the floorplan stage copies the registers that serve
+both cancellers.
 
 Hand-off views
 --------------
@@ -222,11 +248,8 @@ Hand-off views
 ``make views`` builds the views of the base design and of both revisions,
 each from its own routed database, into ``build/views/DESIGN/``. A revision
 that is not yet built stops the target, and ``make views VIEW_DESIGNS=base``
-then builds the base alone. Nothing of it is committed. In run 015 the views
-of all three were built and every read-back below passed. The capture, shift
-and typical models and the typical SPEF were added later. They have been
-built and read back for the base alone, from its routed database of
-release 1.0.
+then builds the base alone. Nothing of it is committed. In run 017 the views
+of all three were built and every read-back below passed.
 
 ================================= ============================================ ============================================
 View                              Made by                                      Read back by
@@ -301,8 +324,8 @@ The stand-in chip leaves 240 um beside the block on the west and east and
 210 um on the south and north. It holds the block on the grid of its pins, one
 buffer in the middle of the keep-out for the fuse bank, and all its own pins
 on the north edge, so that most wires run round the block. On the views of
-run 011, and on those of the base and both revisions in run 015, the router
-reached all 128 nets, the two of the buffer inside the keep-out included,
+the base and both revisions in runs 015 and 017, the router reached all 128
+nets, the two of the buffer inside the keep-out included,
 with no violation.
 
 ``make views-bad-test`` copies the base views and breaks one at a time: the
@@ -311,16 +334,12 @@ without obstructions, a LEF that obstructs the keep-out, a fast func model
 that is a copy of the slow one, a shift model that is a copy of the func one,
 each under the library name of the model it replaces, and a func SDC whose
 reference register is not in the netlist. Every read-back failed on its own
-broken view when we ran it on the views of run 009, and again on the base
-views of run 015. The copied shift model was added later and failed on the
-base views of release 1.0. With the keep-out obstructed, global routing of the
+broken view on the base views of run 017. With the keep-out obstructed, global routing of the
 stand-in chip stopped on congestion (GRT-0116).
 
 What was not run
 ----------------
 
-- The capture, shift and typical models and the typical SPEF of the
-  revisions. They have been made for the base alone.
 - Capture and shift models at the typical corner. Only func is made there.
 - A chip-level antenna check and a placement check with the fuse bank in
   the keep-out. The stand-in chip places its buffer by hand and only routes.

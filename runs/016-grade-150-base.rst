@@ -94,6 +94,8 @@ worst gated group against the mean  +0.801 ns     +0.715 ns
                                     read)         read)
 other gated groups                  -0.112 to     -0.167 to
                                     +0.591 ns     +0.138 ns
+``clk_mgmt`` spread, slow / fast    0.060 /       0.046 /
+                                    0.024 ns      0.016 ns
 =================================== ============= =============
 
 The cell area at the final stage is 657,252 um2, 10,614 um2 more than
@@ -116,9 +118,9 @@ corner), registers on port paths within 0.175 ns of the mean arrival, clock
 slew 100 ps at the typical corner, IR drop 0.104%, 59.97 mW on the workload
 at 6.666 ns, wire length 2.103 m. The scan shift passed through all eight
 chains (4,598 flops), the four-state check and the floorplan check passed,
-and no SRAM input has less than 10% slew margin (worst 80.6%, on
-``u_up.u_coef.u_ram1`` ``A_ADDR[6]``). Each of those checks failed on its
-bad input.
+and no SRAM input has less than 10% slew margin (worst 75.4%, 0.1467 ns on
+``u_up.u_capture.u_ram1`` ``A_ADDR[6]``). The scan shift and four-state
+checks each failed on their bad inputs in the same make run.
 
 Revision 1
 ----------

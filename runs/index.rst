@@ -28,6 +28,9 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 015 30acb7a     6       rev2  +0.053       0         +0.033     0       0            647,394  `015-release.rst`_
 016 94a6286     6       final +0.088       0         +0.033     0       0            657,252  `016-grade-150-base.rst`_
 016 94a6286     6       rev1  +0.068       0         +0.045     \-      0            \-       `016-grade-150-base.rst`_
+017 94a6286     6       final +0.088       0         +0.033     0       0            657,252  `017-release-1.1.rst`_
+017 94a6286     6       rev1  +0.068       0         +0.033     0       0            657,422  `017-release-1.1.rst`_
+017 94a6286     6       rev2  +0.066       0         +0.033     0       0            658,014  `017-release-1.1.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -46,6 +49,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _014-rev2-update-guard.rst: 014-rev2-update-guard.rst
 .. _015-release.rst: 015-release.rst
 .. _016-grade-150-base.rst: 016-grade-150-base.rst
+.. _017-release-1.1.rst: 017-release-1.1.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as

@@ -30,11 +30,11 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 # final database with the whole sign-off run and the project's own checks:
 # the scan shift through every chain, the four-state reset check, the
 # floorplan check, the SRAM input report, the worst paths of each mode, the
-# register latency report and the strict antenna deck, then builds the
-# views. Each check with a bad input runs it too. Every part runs even after
-# another fails, and the target fails if any part fails. It takes hours and
-# runs outside CI. With make -j3 and SIGNOFF_JOBS=6 the base's checks run
-# beside the revisions' ECOs.
+# register latency report, the power by group and the strict antenna deck,
+# then builds the views. Each check with a bad input runs it too. Every part
+# runs even after another fails, and the target fails if any part fails. It
+# takes hours and runs outside CI. With make -j3 and SIGNOFF_JOBS=6 the
+# base's checks run beside the revisions' ECOs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
@@ -82,14 +82,40 @@ antenna-bad-test: $(ANTENNA_OUT)/strict.drc tests/antenna_bad_gds.py
 	cat $(ANTENNA_OUT)/bad_markers.log
 	grep -q "^FAIL  Ant.b_Metal1 in antenna_bad: worst ratio 410" $(ANTENNA_OUT)/bad_markers.log
 
+# POWER TABLE CHECK
+# Copies of the base run's power table with the first flop's row deleted,
+# and with one power figure replaced by text. The grouping must fail on
+# each. POWER_BAD_TABLE and POWER_BAD_DATABASE can name another run's pair.
+POWER_BAD = $(SIGNOFF_OUT)/power_bad
+POWER_BAD_TABLE ?= $(SIGNOFF_OUT)/base/power/instances.tsv
+POWER_BAD_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+.PHONY: power-bad-test
+
+# The base run writes the table, so asking for it runs that first
+$(SIGNOFF_OUT)/base/power/instances.tsv: signoff-exec-base ;
+
+power-bad-test: $(POWER_BAD_TABLE) $(POWER_BAD_DATABASE)
+	@mkdir -p $(POWER_BAD)
+	awk -F '\t' '!deleted && $$2 ~ /^sg13g2_sdfrbpq/ {deleted = 1; next} {print}' $(POWER_BAD_TABLE) \
+		> $(POWER_BAD)/deleted.tsv
+	! DATABASE=$(POWER_BAD_DATABASE) POWER_TABLE=$(POWER_BAD)/deleted.tsv REPORT=$(POWER_BAD)/deleted.txt \
+		$(OPENROAD) scripts/power_groups.tcl > $(POWER_BAD)/deleted.log 2>&1
+	grep -q "^FAIL  rows  *database instances without a row: 1 " $(POWER_BAD)/deleted.log
+	awk -F '\t' -v OFS='\t' 'NR == 3 {$$5 = "unknown"} {print}' $(POWER_BAD_TABLE) > $(POWER_BAD)/text.tsv
+	! DATABASE=$(POWER_BAD_DATABASE) POWER_TABLE=$(POWER_BAD)/text.tsv REPORT=$(POWER_BAD)/text.txt \
+		$(OPENROAD) scripts/power_groups.tcl > $(POWER_BAD)/text.log 2>&1
+	grep -q "^FAIL  table  *lines that do not parse: 1 (line 3, leakage_w 'unknown' is not a number)" $(POWER_BAD)/text.log
+	grep -h "^FAIL" $(POWER_BAD)/deleted.log $(POWER_BAD)/text.log
+
 # One design: its results folder and configuration
 # The sign-off run writes the parasitics that the SRAM input report and the
 # path reports read, so they follow it, and run even when its verdict is not
 # a pass; the verdict itself is judged in signoff-run-NAME. With make -j the
 # designs and their checks run side by side.
 define signoff_design
-.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1)
-signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1)
+.PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) \
+	power-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) power-$(1)
 
 signoff-exec-$(1): $(2)/6_final.odb
 	@mkdir -p $(SIGNOFF_OUT)
@@ -120,6 +146,13 @@ skew-$(1): $(2)/6_final.odb signoff-exec-$(1)
 		$(OPENROAD) scripts/clock_skew.tcl
 	cat $(SIGNOFF_OUT)/$(1)_clock_skew.txt
 
+# Power of the sign-off run's workload by group of cells, with the clock
+# leaves by sink count and region
+power-$(1): $(2)/6_final.odb signoff-exec-$(1)
+	DATABASE=$(2)/6_final.odb POWER_TABLE=$(SIGNOFF_OUT)/$(1)/power/instances.tsv \
+		REPORT=$(SIGNOFF_OUT)/$(1)_power.txt $(OPENROAD) scripts/power_groups.tcl
+	cat $(SIGNOFF_OUT)/$(1)_power.txt
+
 # The strict antenna deck on the design's GDS
 antenna-$(1): $(2)/6_final.gds $(ANTENNA_OUT)/strict.drc
 	$(call antenna_strict,$(1),$(2)/6_final.gds,$(DESIGN_NAME))
@@ -141,7 +174,7 @@ $(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
 $(eval $(call signoff_design,rev1,$(REV_WORK)/rev1,signoff/echo_canceller_rev1.toml))
 $(eval $(call signoff_design,rev2,$(REV_WORK)/rev2,signoff/echo_canceller_rev2.toml))
 signoff-exec-base: power-sources
-signoff-base: antenna-bad-test
+signoff-base: antenna-bad-test power-bad-test
 signoff-exec-rev1: $(REV_WORK)/rev1/design.json
 signoff-exec-rev2: $(REV_WORK)/rev2/design.json
 signoff-rev1: check-macros-rev1 check-macros-test

@@ -86,6 +86,13 @@ min = 2
 figure = "bench_min_update_interval_cycles"
 min = 4096
 
+# POWER
+# Release 1.2 recovers a tenth of the 59.97 mW that release 1.1 takes on the
+# sustained workload at 6.666 ns.
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
 # OUTLINE
 # Fixed at RTL freeze: 2,134 x 1,334 um, from the routed cell and SRAM area at
 # the specification's utilization. Every revision keeps it.

@@ -168,7 +168,16 @@ foreach inst [$block getInsts] {
                 $copy_pin connect $pin_net
             }
         }
-        incr duplicate_loads [split_loads $net $copy_net $side]
+        set moved [split_loads $net $copy_net $side]
+
+        # A copy that takes no load would only clock a flop in a chain
+        if {!$moved && [llength [$copy_net getITerms]] == 1} {
+            puts "Copy $mirror of $name takes no load and is not made"
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $copy_net
+            continue
+        }
+        incr duplicate_loads $moved
         lappend duplicated $mirror $name
     }
     # A shared register whose loads all went to its copies goes

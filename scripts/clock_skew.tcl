@@ -62,13 +62,30 @@ foreach clock [lsort [dict keys $table]] {
     }
 }
 
-# Gated registers against the mean of all registers of clk_smp
+# Gated registers against the mean of the registers on the main tree
 puts $out ""
-puts $out [format "%-40s %-6s %9s %8s %8s %8s %8s" "clock gate" corner registers min mean max "vs mean"]
+puts $out [format "%-40s %-6s %9s %8s %8s %8s %8s" "clock gate" corner registers min mean max "vs main"]
 set by_name [dict create]
 dict for {pin corners} [dict get $table clk_smp] {
     set iterm [sta::sta_to_db_pin $pin]
     dict set by_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corners
+}
+set main_names [dict create]
+foreach name [dict keys $by_name] {
+    dict set main_names $name 1
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        foreach name [gated_registers $inst] {
+            dict unset main_names $name
+        }
+    }
+}
+foreach corner {slow fast} {
+    set values [lmap name [dict keys $main_names] {sta::time_sta_ui [dict get $by_name $name $corner]}]
+    lassign [summary $values] count low mean high
+    puts $out [format "%-40s %-6s %9d %8.3f %8.3f %8.3f %+8.3f" "main tree" $corner $count $low $mean $high 0.0]
+    dict set means main $corner $mean
 }
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
@@ -86,7 +103,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         }
         lassign [summary $values] count low mean high
         puts $out [format "%-40s %-6s %9d %8.3f %8.3f %8.3f %+8.3f" [$inst getName] $corner $count $low $mean $high \
-            [expr {$mean - [dict get $means clk_smp $corner]}]]
+            [expr {$mean - [dict get $means main $corner]}]]
     }
 }
 

@@ -8,9 +8,9 @@ set dbu [$block getDefUnits]
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree, so leaves take at most eight
 # sinks. Each of the twelve clock gates is a sink of the main tree and gets a
-# tree of its own below it. The root buffer and the leaf buffers are one size smaller than the
-# builder picks by itself (buf_8 and buf_4), and there are no dummy loads,
-# because the stock tree alone took 1.2% of the 46% utilization budget.
+# tree of its own below it. There are no dummy loads, because the stock tree
+# alone took 1.2% of the 46% utilization budget. The builder sizes every
+# buffer for drive, and the leaves are sized to their loads further down.
 clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
@@ -57,6 +57,39 @@ foreach net [$block getNets] {
     }
 }
 
+# FIRST BUFFER OF EACH GATE
+# The gate cell drives its own tree through one wire. In release 1.1 the up
+# capture read gate stood in the channel between its two SRAMs and its first
+# buffer 136 um away, so the weak gate drove 101 fF once routed and its
+# registers arrived 0.715 ns after the mean. A first buffer more than 20 um
+# from its gate moves beside it, so that the 8x buffer takes the long wire.
+set ::clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend ::clock_gates $inst
+    }
+}
+set gate_buffer_moves 0
+foreach gate $::clock_gates {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] findITerm X] eq "NULL"} {
+        continue
+    }
+    set buffer [lindex $loads 0]
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y) > 20 * $dbu} {
+        $buffer setLocation $gate_x $gate_y
+        incr gate_buffer_moves
+    }
+}
+puts "First gate buffers moved beside their gates: $gate_buffer_moves"
+
 # LEAF BUFFERS ACROSS A MACRO
 # Where a branch point of the tree falls on an SRAM, legalization puts its
 # leaf buffer on the far side of the macro from registers in the channel, and
@@ -70,6 +103,7 @@ foreach inst [$block getInsts] {
         lappend macro_boxes [$inst getBBox]
     }
 }
+
 set leaf_moves 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -121,16 +155,9 @@ repair_clock_nets -max_wire_length 450
 estimate_parasitics -placement
 
 # GATED BRANCHES
-# Each clock gate is a sink of the main tree with a tree of its own below
-# it, and the builder balances the gate's clock pin, not the registers
-# behind it. Timed at 6.666 ns, the release built for 140 MHz clocked the
-# registers behind some gates up to 0.8 ns after the mean, and every path
-# from them lost that skew. Each gate whose registers arrive more than 50 ps
-# after the mean of the registers on the main tree gets a buffer of its own
-# beside its clock pin, and the buffer's input moves up the main tree to the
-# net that brings the gated registers closest to that mean at the slow
-# corner. Only nets driven within 450 um of the gate are taken, the length
-# that the long-wire repair allows.
+# The builder takes the delay of each gate's own tree into account when it
+# balances the gate against the main tree, so no gate is moved up the tree
+# here. The groups are reported against the mean of the main tree.
 proc gated_registers {gate} {
     set names {}
     set queue [list [[$gate findITerm GCLK] getNet]]
@@ -173,79 +200,21 @@ proc mean_latency {table names} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
-set gates {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-        lappend gates $inst
-        foreach name [gated_registers $inst] {
+proc report_gated_groups {} {
+    global block
+    set gated [dict create]
+    foreach gate $::clock_gates {
+        foreach name [gated_registers $gate] {
             dict set gated $name 1
         }
     }
-}
-set latencies [register_latencies]
-set main_registers [lmap name [dict keys $latencies] {expr {[dict exists $gated $name] ? [continue] : $name}}]
-set target [mean_latency $latencies $main_registers]
-
-set gate_buffers {}
-foreach gate $gates {
-    set late [expr {[mean_latency $latencies [gated_registers $gate]] - $target}]
-    if {$late < 0.05} {
-        continue
-    }
-    set clock_pin [$gate findITerm CLK]
-    lassign [$clock_pin getAvgXY] found x y
-    incr gate_buffer
-    insert_buffer -net [[$clock_pin getNet] getName] -buffer_cell sg13g2_buf_8 \
-        -buffer_name clkbuf_gate_$gate_buffer -net_name clknet_gate_$gate_buffer \
-        -load_pins [get_pins [$gate getName]/CLK] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
-    lappend gate_buffers $gate [[[$clock_pin getNet] getFirstOutput] getInst]
-}
-
-foreach pass {1 2} {
-    estimate_parasitics -placement
     set latencies [register_latencies]
+    set main_registers [lmap name [dict keys $latencies] {expr {[dict exists $gated $name] ? [continue] : $name}}]
     set target [mean_latency $latencies $main_registers]
-    foreach {gate buffer} $gate_buffers {
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set net [[$buffer findITerm A] getNet]
-        set driver [[$net getFirstOutput] getInst]
-        set offset [expr {[mean_latency $latencies [gated_registers $gate]]
-            - [get_property [get_pins [$driver getName]/X] arrival_max_rise]}]
-        set best $net
-        set best_miss inf
-        while 1 {
-            lassign [$driver getLocation] driver_x driver_y
-            if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > 450 * $dbu} {
-                break
-            }
-            set miss [expr {abs([get_property [get_pins [$driver getName]/X] arrival_max_rise] + $offset - $target)}]
-            if {$miss < $best_miss} {
-                set best $net
-                set best_miss $miss
-            }
-            set input [$driver findITerm A]
-            if {$input eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                break
-            }
-            set net [$input getNet]
-            if {[$net getFirstOutput] eq "NULL"} {
-                break
-            }
-            set driver [[$net getFirstOutput] getInst]
-        }
-        set input [get_pins [$buffer getName]/A]
-        disconnect_pin [[[$buffer findITerm A] getNet] getName] $input
-        connect_pin [$best getName] $input
+    foreach gate $::clock_gates {
+        puts [format "Clock gate %-36s registers %+.3f ns from the main tree mean" [$gate getName] \
+            [expr {[mean_latency $latencies [gated_registers $gate]] - $target}]]
     }
-}
-estimate_parasitics -placement
-set latencies [register_latencies]
-set target [mean_latency $latencies $main_registers]
-foreach gate $gates {
-    puts [format "Clock gate %-36s registers %+.3f ns from the main tree mean" [$gate getName] \
-        [expr {[mean_latency $latencies [gated_registers $gate]] - $target}]]
 }
 
 # SRAM CLOCKS
@@ -323,6 +292,111 @@ while {$removed} {
     }
 }
 estimate_parasitics -placement
+
+# LEAVES
+# A leaf drives register clock pins only. In release 1.1 every leaf was an
+# 8x buffer and the leaves took 7.5 of the tree's 14.8 mW. Each leaf now
+# takes the smallest buffer that holds the slew at its registers to 140 ps
+# at the slow corner, which is about 90 ps at the typical corner where the
+# limit is 150 ps. The SRAM clock drivers above are left as they are.
+proc leaf_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+            return {}
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc clock_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+                || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+                || ![llength [leaf_loads $net]]} {
+            continue
+        }
+        lappend leaves [$driver getInst]
+    }
+    return $leaves
+}
+
+# Registers of the subtract stages, the update engines and the register
+# file are where the late changes land. A full leaf there is split in two,
+# so that a flop added by a later ECO finds a free sink on its own leaf.
+set eco_regions {^u_(dn|up)\.u_sub\. ^u_(dn|up)\.u_update\. ^u_regs\.}
+proc in_eco_region {loads} {
+    foreach iterm $loads {
+        foreach pattern $::eco_regions {
+            if {[regexp $pattern [[$iterm getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set leaf_splits 0
+foreach buffer [clock_leaves] {
+    set net [[$buffer findITerm X] getNet]
+    set loads [leaf_loads $net]
+    if {[llength $loads] < 8 || ![in_eco_region $loads]} {
+        continue
+    }
+    set loads [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    incr leaf_splits
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_free_$leaf_splits]
+    set copy_net [odb::dbNet_create $block clknet_free_$leaf_splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    set x 0
+    set y 0
+    foreach iterm $moved {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+}
+puts "Full leaves split in the late-change regions: $leaf_splits"
+detailed_placement
+estimate_parasitics -placement
+
+set leaf_sizes [dict create]
+foreach buffer [clock_leaves] {
+    set loads [leaf_loads [[$buffer findITerm X] getNet]]
+    set limit [expr {[in_eco_region $loads] ? 0.120 : 0.140}]
+    foreach size {2 4 8} {
+        replace_cell [$buffer getName] sg13g2_buf_$size
+        set worst 0.0
+        foreach iterm $loads {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} {
+            break
+        }
+    }
+    dict incr leaf_sizes sg13g2_buf_$size
+}
+puts "Clock leaf sizes: $leaf_sizes"
+detailed_placement
+estimate_parasitics -placement
+report_gated_groups
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival.

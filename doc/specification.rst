@@ -377,10 +377,86 @@ A reset of ``clk_mgmt`` alone does the following:
 Clock gating and scan
 ---------------------
 
-Clock gates (``clock_gate``, around ``sg13g2_slgcp_1``) stop the correlator,
-the update engine, the capture write path and the staging registers while
-they are idle. Their test enable is ``scan_en``, so shift reaches every gated
-flop.
+Clock gates (``clock_gate``, around ``sg13g2_slgcp_1``) stop register groups
+that hold on most cycles. Their test enable is ``scan_en``, so shift reaches
+every gated flop. The gates below are in each canceller unless noted, and a
+gate's registers keep the load condition they would have without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_capture.u_gate_delay``
+     - reference delay line (80 flops)
+     - ``adapt``
+   * - ``u_capture.u_gate_write``
+     - capture write path
+     - a word taken, or the last write in flight
+   * - ``u_capture.u_gate_read``
+     - capture read registers (80 flops)
+     - ``read_last``, registered from a read of either macro
+   * - ``u_corr.u_gate``
+     - correlator
+     - block start, a result taken, or any stage busy
+   * - ``u_update.u_gate``
+     - update engine, apart from the swap interval count
+     - block start, or not idle
+   * - ``u_coef.u_staging_gate``
+     - staging set
+     - ``read2_valid``
+   * - ``u_coef.u_active_gate``
+     - ``active_set`` (10 x ``TAPS`` flops)
+     - ``active_enable``, registered from ``read2_valid & read2_last``
+   * - ``u_coef.u_read0_gate``, ``u_coef.u_read1_gate``
+     - ``ram0_data``, ``ram1_data`` (24 flops each)
+     - ``read0_enable``, ``read1_enable``, registered from a read of their
+       own macro
+   * - ``u_coef.u_packet_data_gate``
+     - ``mem_rdata_reg`` (24 flops)
+     - ``packet_data_enable``, registered from ``packet_read1_valid`` or
+       ``packet_read2_valid``
+   * - ``u_regs.g_direction[].u_swap_gate``, one per direction
+     - ``swap_count``, ``swap_time`` (48 flops)
+     - ``swap_enable``, registered from ``swap_next`` of that direction's
+       update engine
+   * - ``u_bridge_smp.u_reply_gate``, shared
+     - ``payload_data``, ``payload_status``
+     - ``reply_enable``, registered from ``take`` or ``busy``
+
+The last five rows were added for power. The release 1.1 power report gave
+each flop about 6.5 uW at 150 MHz from its clock pin alone, and these groups
+load on well under 1% of cycles of the sustained workload. Their enables
+come from a flop placed beside the gate, because gate enables were the worst
+timing class at 6.666 ns. A registered enable acts one edge late, so each
+one is taken from the term that can make its registers load in the next
+cycle:
+
+* ``active_set`` loads at a transfer, and ``transfer_ready`` rises only the
+  cycle after the last read of a load (``read2_valid & read2_last``).
+* The SRAM output changes only on the edge that ends a read, so the read
+  data flops need their edge in the cycle after it. These flops have no
+  enable mux, because the macro output arrives late in the cycle. A skipped
+  edge would only reload the value the macro still holds. Their enables
+  reset to one, so the first edge after a reset still takes the macro
+  output.
+* ``mem_rdata_reg`` takes the read data one cycle after
+  ``packet_read1_valid`` and returns to zero on the edge after that.
+* ``swap_next`` is high in the last tap write and in the swap wait when at
+  most one cycle of the swap interval is left. It does not look at the
+  grant or at the skip of the update, so a change to the skip rule leaves it
+  a superset of the swap.
+* The reply payload loads only at the finish of an access, and an access is
+  busy from the cycle after ``take``.
+
+An enable that is high with no load costs power but cannot change a
+register, because each load condition is kept. Apart from the read data
+flops, none of these groups can load in the first cycle after a reset. The
+bridge copy registers stay on the free clock. They load in the cycle the
+synchronized request rises, which only the first synchronizer stage could
+show a cycle earlier.
 
 There are eight scan chains. Chains 0 to 6 hold the ``clk_smp`` flops,
 stitched by location, and chain 7 holds the ``clk_mgmt`` flops. No chain

@@ -2,6 +2,7 @@
 module bridge_smp (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        clear_done,     // both cancellers
     // CLK_MGMT SIDE
     input  wire        request,
@@ -112,10 +113,28 @@ module bridge_smp (
     // REPLY PAYLOAD
     // No reset, and loaded only while the acknowledge is low, so that the
     // reply stays readable by the clk_mgmt side through a reset of this domain.
+    // The gate is open while an access can finish. Its enable is registered
+    // from take and busy, a cycle ahead of busy itself.
+    reg        reply_enable;
+    wire       reply_clk;
     reg [2:0]  payload_status;
     reg [47:0] payload_data;
 
-    always @(posedge clk) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reply_enable <= 1'b0;
+        else
+            reply_enable <= take | busy;
+    end
+
+    clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (reply_enable),
+        .test_enable (scan_en),
+        .gated_clk   (reply_clk)
+    );
+
+    always @(posedge reply_clk) begin
         if (finish && !acknowledge_level) begin
             payload_status <= access_status;
             payload_data <= access_rdata;

@@ -26,6 +26,7 @@ module canceller #(
     output wire [9:0]  sat_count1,
     output wire [4:0]  last_block,
     output wire        clear_done,
+    output wire        swap_next,      // a swap can follow next cycle
     // MEMORY WINDOW
     input  wire        mem_req,
     input  wire        mem_write,
@@ -204,7 +205,8 @@ module canceller #(
         .upd_grant       (upd_grant),
         .upd_rdata_valid (upd_rdata_valid),
         .upd_rdata       (upd_rdata),
-        .swap_req        (swap_req)
+        .swap_req        (swap_req),
+        .swap_next       (swap_next)
     );
 
     // COEFFICIENT BANKS

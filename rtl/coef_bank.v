@@ -207,7 +207,27 @@ module coef_bank #(parameter TAPS = 8) (
     endgenerate
 
     // ACTIVE SET
+    // The gate enable is registered beside the gate from the term that sets
+    // transfer_ready, so it is high in every cycle that can transfer.
+    reg  active_enable;
+    wire active_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_enable <= 1'b0;
+        end else begin
+            active_enable <= read2_valid & read2_last;
+        end
+    end
+
+    clock_gate u_active_gate (
+        .clk         (clk),
+        .enable      (active_enable),
+        .test_enable (scan_en),
+        .gated_clk   (active_clk)
+    );
+
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             active_set <= {TAPS*10{1'b0}};
         end else if (transfer) begin
@@ -275,7 +295,6 @@ module coef_bank #(parameter TAPS = 8) (
             packet_read2_valid <= 1'b0;
             mem_done_reg <= 1'b0;
             mem_status_reg <= STATUS_OK;
-            mem_rdata_reg <= 24'd0;
         end else begin
             packet_read1_valid <= packet_issue & ~mem_write;
             packet_read2_valid <= packet_read1_valid;
@@ -287,11 +306,38 @@ module coef_bank #(parameter TAPS = 8) (
             end else begin
                 mem_status_reg <= STATUS_OK;
             end
-            if (packet_read2_valid) begin
-                mem_rdata_reg <= mem_bank ? ram1_data : ram0_data;
-            end else begin
-                mem_rdata_reg <= 24'd0;
-            end
+        end
+    end
+
+    // PACKET READ DATA
+    // The gate opens for the edge that takes the read data and for the next,
+    // which returns the register to zero. Its registered enable is taken from
+    // the read pipeline one stage ahead.
+    reg  packet_data_enable;
+    wire packet_data_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_data_enable <= 1'b0;
+        end else begin
+            packet_data_enable <= packet_read1_valid | packet_read2_valid;
+        end
+    end
+
+    clock_gate u_packet_data_gate (
+        .clk         (clk),
+        .enable      (packet_data_enable),
+        .test_enable (scan_en),
+        .gated_clk   (packet_data_clk)
+    );
+
+    always @(posedge packet_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_rdata_reg <= 24'd0;
+        end else if (packet_read2_valid) begin
+            mem_rdata_reg <= mem_bank ? ram1_data : ram0_data;
+        end else begin
+            mem_rdata_reg <= 24'd0;
         end
     end
 
@@ -367,14 +413,55 @@ module coef_bank #(parameter TAPS = 8) (
     );
 
     // READ DATA FLOPS
-    // These flops load every cycle with no enable mux in front, because the
-    // macro output settles about 5.3 ns into the 7.142 ns cycle.
+    // These flops have no enable mux in front, because the macro output
+    // settles about 5.3 ns into the cycle. Each macro's flops are gated
+    // instead, open on the edge after a read. The macro holds its output
+    // until its next read, so a skipped edge would only reload the same
+    // value. The enables reset to one, so the first edge after reset still
+    // takes the macro output.
+    wire ram0_read = ram0_enable & ~ram0_write;
+    wire ram1_read = ram1_enable & ~ram1_write;
+    reg  read0_enable;
+    reg  read1_enable;
+    wire read0_clk;
+    wire read1_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read0_enable <= 1'b1;
+            read1_enable <= 1'b1;
+        end else begin
+            read0_enable <= ram0_read;
+            read1_enable <= ram1_read;
+        end
+    end
+
+    clock_gate u_read0_gate (
+        .clk         (clk),
+        .enable      (read0_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read0_clk)
+    );
+
+    clock_gate u_read1_gate (
+        .clk         (clk),
+        .enable      (read1_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read1_clk)
+    );
+
+    always @(posedge read0_clk or negedge rst_n) begin
+        if (!rst_n) begin
             ram0_data <= 24'd0;
-            ram1_data <= 24'd0;
         end else begin
             ram0_data <= ram0_read_data[23:0];
+        end
+    end
+
+    always @(posedge read1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram1_data <= 24'd0;
+        end else begin
             ram1_data <= ram1_read_data[23:0];
         end
     end

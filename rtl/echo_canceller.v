@@ -60,6 +60,7 @@ module echo_canceller #(
     wire [19:0] sat_count1;
     wire [9:0]  last_block;
     wire [1:0]  clear_done;
+    wire [1:0]  swap_next;
     wire [1:0]  mem_req;
     wire        mem_write;
     wire [9:0]  mem_addr;
@@ -95,6 +96,7 @@ module echo_canceller #(
         .sat_count1   (sat_count1[9:0]),
         .last_block   (last_block[4:0]),
         .clear_done   (clear_done[0]),
+        .swap_next    (swap_next[0]),
         .mem_req      (mem_req[0]),
         .mem_write    (mem_write),
         .mem_addr     (mem_addr),
@@ -132,6 +134,7 @@ module echo_canceller #(
         .sat_count1   (sat_count1[19:10]),
         .last_block   (last_block[9:5]),
         .clear_done   (clear_done[1]),
+        .swap_next    (swap_next[1]),
         .mem_req      (mem_req[1]),
         .mem_write    (mem_write),
         .mem_addr     (mem_addr),
@@ -215,6 +218,7 @@ module echo_canceller #(
     bridge_smp u_bridge_smp (
         .clk             (clk_smp),
         .rst_n           (rst_smp_sync_n),
+        .scan_en         (scan_en),
         .clear_done      (&clear_done),
         .request         (request),
         .request_write   (request_write),
@@ -239,6 +243,7 @@ module echo_canceller #(
     ) u_regs (
         .clk            (clk_smp),
         .rst_n          (rst_smp_sync_n),
+        .scan_en        (scan_en),
         .access         (access),
         .access_write   (access_write),
         .access_address (access_address),
@@ -261,6 +266,7 @@ module echo_canceller #(
         .sat_count0     (sat_count0),
         .sat_count1     (sat_count1),
         .last_block     (last_block),
+        .swap_next      (swap_next),
         .mem_req        (mem_req),
         .mem_write      (mem_write),
         .mem_addr       (mem_addr),

@@ -4,6 +4,7 @@ module reg_file #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     // BRIDGE
     input  wire        access,         // one-cycle pulse; write, address and data held until done
     input  wire        access_write,
@@ -28,6 +29,7 @@ module reg_file #(
     input  wire [19:0] sat_count0,
     input  wire [19:0] sat_count1,
     input  wire [9:0]  last_block,
+    input  wire [1:0]  swap_next,      // a swap can follow next cycle
     output wire [1:0]  mem_req,
     output wire        mem_write,
     output wire [9:0]  mem_addr,
@@ -155,10 +157,28 @@ module reg_file #(
             end
 
             // SWAP COUNT AND TIME
+            // The gate enable is registered beside the gate from swap_next,
+            // which is high in the cycle before every possible swap.
             reg [15:0] swap_count;
             reg [31:0] swap_time;
+            reg        swap_enable;
+            wire       swap_clk;
 
             always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    swap_enable <= 1'b0;
+                else
+                    swap_enable <= swap_next[direction];
+            end
+
+            clock_gate u_swap_gate (
+                .clk         (clk),
+                .enable      (swap_enable),
+                .test_enable (scan_en),
+                .gated_clk   (swap_clk)
+            );
+
+            always @(posedge swap_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     swap_count <= 16'd0;
                     swap_time <= 32'd0;

@@ -33,7 +33,8 @@ module update_engine #(
     input  wire        upd_grant,
     input  wire        upd_rdata_valid,
     input  wire [23:0] upd_rdata,
-    output wire        swap_req
+    output wire        swap_req,
+    output wire        swap_next         // a swap request can follow next cycle
 );
 
     localparam [3:0] LAST_TAP = TAPS[3:0] - 4'd1;
@@ -164,6 +165,16 @@ module update_engine #(
             endcase
         end
     end
+
+    // SWAP LOOKAHEAD
+    // High in every cycle that can be followed by a swap request: the last
+    // tap write or the swap wait, with at most one cycle of the interval
+    // left. It leaves out the grant and the skip of the update, so it stays
+    // a superset of the next swap whatever decides the skip.
+    wire last_write = (state == WRITE) & (tap == LAST_TAP);
+    wire interval_ending = (swap_wait < 12'd2);
+
+    assign swap_next = (last_write | (state == WAIT_SWAP)) & interval_ending;
 
     // Last block used
     always @(posedge gated_clk or negedge rst_n) begin

@@ -464,6 +464,40 @@ crosses a domain and no lockup latch is needed. No chain ends on the first
 stage of a synchronizer. ``test_mode`` bypasses the reset synchronizers, so
 the reset pins control the flops directly in capture.
 
+Clock tree
+----------
+
+The ``clk_smp`` tree is an H-tree from the clock port, with 8x buffers at
+most 200 um apart, down to leaf buffers that each drive at most eight
+register clock pins (the kit's fanout limit). Each clock gate is a sink of
+the main tree with a tree of its own below it. The builder counts the delay
+of that tree when it balances the gate, so the gated registers arrive with
+the registers of the main tree. The gate's first buffer stands beside the
+gate, so that the gate cell, which has a single drive strength, never
+drives a long wire.
+
+The flops and the tree take most of the block's power, because every flop
+pin and every tree buffer switches twice a cycle. We therefore size the
+tree to its loads rather than to drive:
+
+* A leaf takes the smallest buffer (``sg13g2_buf_2``, ``_4`` or ``_8``)
+  that holds the slew at its register clock pins to 140 ps at the slow
+  corner with placement parasitics. That is about 90 ps at the typical
+  corner, where the limit is 150 ps, and leaves room for routing.
+* In the regions where the late changes land (the subtract stages, the
+  update engines and the register file) a leaf with eight sinks is split
+  in two, and the slew bound is 120 ps, so that a flop added by an ECO can
+  join a leaf there without a new buffer.
+* Each SRAM clock pin has an 8x buffer of its own beside the macro, joined
+  to the tree where the SRAM leads the mean register arrival by 0.4 ns.
+  These drivers keep their sharp edge, because the read path and the SRAM
+  input hold depend on it.
+
+The targets of the tree, by the register latency report on the final
+database at the slow corner, are a ``clk_smp`` register latency spread of
+at most 0.40 ns and every gated group's mean within 0.15 ns of the mean of
+the main tree. Clock pin slew is held to 150 ps at the typical corner.
+
 Floorplan
 ---------
 

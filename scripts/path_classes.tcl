@@ -19,12 +19,14 @@ puts $out "setup endpoints below 0 ns: $violating"
 # CLASSES
 # Each is a set of start points and end points, by pin
 set classes {
-    "clock gate enables"                   {}                        {*u_gate*.u_cell/GATE *.u_staging_gate.u_cell/GATE}
+    "clock gate enables"                   {}                        {*.u_cell/GATE}
     "bridge copy registers"                {u_bridge_smp.copy_*/CLK} {}
     "correlator multiplies"                {}                        {*.u_corr.product_*/D}
     "coefficient gain register to SRAM"    {*.u_coef.gain_reg*/CLK}  {*.u_coef.u_ram*.u_macro/A_DIN*}
     "FIR tree 2 (sum register)"            {}                        {*.u_fir.*total_*/D}
     "rounding (tree 2 to subtract)"        {*.u_fir.*total_*/CLK}    {*.u_sub.residual_pair*/D *.u_sub.saturated_pair*/D}
+    "update engine (update guard)"         {}                        {*.u_update.*/D}
+    "select and swap (update guard)"       {}                        {*.u_coef.select_reg*/D *.u_coef.flip_reg/D u_regs.*swap_*/D}
     "SRAM inputs"                          {}                        {*.u_macro/A_*}
     "SRAM read registers"                  {*.u_macro/A_CLK}         {}
 }

@@ -329,8 +329,12 @@ proc clock_leaves {} {
 }
 
 # Registers of the subtract stages, the update engines and the register
-# file are where the late changes land. A full leaf there is split in two,
-# so that a flop added by a later ECO finds a free sink on its own leaf.
+# file are where the late changes land. A full leaf there hands one sink to
+# a sibling leaf of the same parent within 60 um, so that a flop added by a
+# later ECO finds a free sink on its own leaf and every sink keeps its
+# depth. Where no sibling has room, the leaf is split in two under its
+# parent, if the parent has fewer than eight loads, because the fanout
+# limit binds the tree too.
 set eco_regions {^u_(dn|up)\.u_sub\. ^u_(dn|up)\.u_update\. ^u_regs\.}
 proc in_eco_region {loads} {
     foreach iterm $loads {
@@ -343,11 +347,49 @@ proc in_eco_region {loads} {
     return 0
 }
 
+proc distance {iterm inst} {
+    lassign [$iterm getAvgXY] found x y
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+}
+
+set leaf_handovers 0
 set leaf_splits 0
+set leaf_full 0
 foreach buffer [clock_leaves] {
     set net [[$buffer findITerm X] getNet]
     set loads [leaf_loads $net]
     if {[llength $loads] < 8 || ![in_eco_region $loads]} {
+        continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set best {}
+    set best_distance [expr {60 * $dbu}]
+    foreach iterm [$parent getITerms] {
+        set sibling [$iterm getInst]
+        if {![$iterm isInputSignal] || $sibling eq $buffer || [$sibling findITerm X] eq "NULL"} {
+            continue
+        }
+        set sibling_loads [leaf_loads [[$sibling findITerm X] getNet]]
+        if {![llength $sibling_loads] || [llength $sibling_loads] > 6} {
+            continue
+        }
+        foreach load $loads {
+            if {[distance $load $sibling] < $best_distance} {
+                set best [list $load $sibling]
+                set best_distance [distance $load $sibling]
+            }
+        }
+    }
+    if {[llength $best]} {
+        lassign $best load sibling
+        $load disconnect
+        $load connect [[$sibling findITerm X] getNet]
+        incr leaf_handovers
+        continue
+    }
+    if {[llength [$parent getITerms]] > 8} {
+        incr leaf_full
         continue
     }
     set loads [lsort -command {apply {{a b} {
@@ -358,7 +400,7 @@ foreach buffer [clock_leaves] {
     set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_free_$leaf_splits]
     set copy_net [odb::dbNet_create $block clknet_free_$leaf_splits]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm A] connect $parent
     [$copy findITerm X] connect $copy_net
     set x 0
     set y 0
@@ -372,7 +414,7 @@ foreach buffer [clock_leaves] {
     $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
     $copy setPlacementStatus PLACED
 }
-puts "Full leaves split in the late-change regions: $leaf_splits"
+puts "Full leaves in the late-change regions: $leaf_handovers gave a sink to a sibling, $leaf_splits split, $leaf_full left full"
 detailed_placement
 estimate_parasitics -placement
 
@@ -394,6 +436,11 @@ foreach buffer [clock_leaves] {
     dict incr leaf_sizes sg13g2_buf_$size
 }
 puts "Clock leaf sizes: $leaf_sizes"
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
+        error "clock net [$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins, over the fanout limit of 8"
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 report_gated_groups

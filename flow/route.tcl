@@ -105,10 +105,12 @@ report_global_route "first pass" $congestion $report_file
 # REPAIR AT GLOBAL ROUTE
 # Routed wires are longer than the placement estimates. Slew and load are
 # repaired first, then setup and hold, each followed by legalization and
-# rerouting of the nets that moved. Slew and load keep a 10% margin, because
-# the extraction reads more than global routing: a 1 mm scan link of run 010
-# passed here and loaded its flop with 313.5 fF against 300 once extracted.
-repair_design -slew_margin 10 -cap_margin 10
+# rerouting of the nets that moved. Slew keeps a 10% margin and load a 20%
+# margin, because the extraction reads more than global routing and the
+# antenna diodes that come later count as load: a 1 mm scan link of run 010
+# passed here and loaded its flop with 313.5 fF against 300 once extracted,
+# and with the 10% margin a buffer of run 019 with 12 diodes drove 311.8 fF.
+repair_design -slew_margin 10 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

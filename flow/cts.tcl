@@ -294,7 +294,7 @@ while {$removed} {
 estimate_parasitics -placement
 
 # LEAVES
-# A leaf drives register clock pins only. In release 1.1 every leaf was an
+# A leaf drives register clock pins only, never an SRAM or a gate. In release 1.1 every leaf was an
 # 8x buffer and the leaves took 7.5 of the tree's 14.8 mW. Each leaf now
 # takes the smallest buffer that holds the slew at its registers to 140 ps
 # at the slow corner, which is about 90 ps at the typical corner where the
@@ -306,7 +306,7 @@ proc leaf_loads {net} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+        if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
             return {}
         }
         lappend loads $iterm

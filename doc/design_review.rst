@@ -231,3 +231,68 @@ against measured figures before the fix was decided.
      - ``ALIGN`` is a register, set per grade. The specification and the
        integration notes give both values.
      - ``test=latency`` at the testbench's own alignments; integration notes
+
+Power recovery cases (P1 to P5)
+-------------------------------
+
+Release 1.2 cuts the power on the sustained workload from 59.97 mW to at most
+54.0 mW. The plan for it was reviewed in the same way, with the release 1.1
+power report as the only measured input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - P1
+     - Sizing recovery takes the subtract path down to the sign-off margin.
+       The rounding ECO then adds its compare and carry-in there and must
+       close it with at most 250 cells on a fixed tree. The update and swap
+       enables of the update guard are exposed the same way.
+     - serious
+     - No recovery is added after routing, and the paths keep at least
+       their release 1.1 slack (rounding +0.236 ns in the base). A trial of
+       recovery on the routed database resized 277 cells and took setup
+       from +0.091 to +0.046 ns for a saving too small to measure.
+     - path classes (rounding, update engine, select and swap) of each
+       level, run 018 and the release run
+   * - P2
+     - A gate's clock pin is ahead of its registers by the gate and its own
+       tree. Balancing the groups to the main tree moves that by about
+       0.17 ns at most, so an enable driven through logic from a distant
+       register fails as in release 1.0.
+     - serious
+     - Gates with an enable through logic stay beside that logic. Every new
+       gate's enable is a flop that drives only the gate.
+     - enable table of the latency report, release 1.1 and run 018, and
+       the release run
+   * - P3
+     - A register moved behind a new gate whose enable is registered loads
+       one cycle late, so a coefficient swap would reach the multipliers a
+       cycle late.
+     - moderate
+     - Each registered enable is taken from the term that makes its
+       registers load in the next cycle, and every gated register keeps its
+       own load condition. The bridge copy registers, whose load is known a
+       cycle early only in the first synchronizer stage, stay ungated.
+     - the locked testbench, cycle for cycle, and both late-change
+       testbenches on the gated RTL
+   * - P4
+     - Smaller leaf buffers slow the clock edge, which can raise the flops'
+       internal power and the SRAM hold repair and cancel part of the
+       saving.
+     - moderate
+     - Trials are judged by tree and flop power together and by the hold
+       buffers. The SRAM clock drivers keep their 8x buffers.
+     - power by group and hold buffer count, run 018
+   * - P5
+     - The plan counted 509 leaves, which cannot drive 4,598 flops at eight
+       each. A leaf at eight sinks has no place for a flop that an ECO adds.
+     - moderate
+     - The count was corrected to 718 drivers. In the subtract stages, the
+       update engines and the register file a full leaf is split in two.
+     - clock leaves by region in the power report of each level

@@ -31,6 +31,8 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 017 94a6286     6       final +0.088       0         +0.033     0       0            657,252  `017-release-1.1.rst`_
 017 94a6286     6       rev1  +0.068       0         +0.033     0       0            657,422  `017-release-1.1.rst`_
 017 94a6286     6       rev2  +0.066       0         +0.033     0       0            658,014  `017-release-1.1.rst`_
+018 f0c9baa     6       final +0.208       0         +0.035     0       0            646,038  `018-lighter-tree.rst`_
+019 d45245b     6       final +0.261       0         +0.012     0       0            650,631  `019-gated-registers.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -50,6 +52,8 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _015-release.rst: 015-release.rst
 .. _016-grade-150-base.rst: 016-grade-150-base.rst
 .. _017-release-1.1.rst: 017-release-1.1.rst
+.. _018-lighter-tree.rst: 018-lighter-tree.rst
+.. _019-gated-registers.rst: 019-gated-registers.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as
@@ -63,3 +67,7 @@ From run 016 on, ``clk_smp`` is 6.666 ns (150 MHz). Run 016 had the
 flow of faea259, run stage by stage outside ``make``, and its base was judged
 at 94a6286, whose flow is the same. Its revision 1 row is the flow's timing
 after the ECO, since that sign-off run was stopped.
+
+Runs 018 and 019 were judged by sign-off's power, timing and electrical
+checks alone. Their DRC column is the router's count, and their area counts
+the antenna diodes as sign-off does.

@@ -69,8 +69,9 @@ total                            59.967 mW    55.476 mW    52.714 mW
 
 By unit against release 1.1, the flops of ``u_coef`` fell from 1.28 to
 0.58 mW in each direction, ``u_regs`` from 0.97 to 0.40 mW and
-``u_bridge_smp`` from 1.08 to 0.76 mW. The cell area is 650,631 um2 against 657,252 um2 in release 1.1 (no fill,
-taps or SRAMs), so the job has freed 6,621 um2 so far.
+``u_bridge_smp`` from 1.08 to 0.76 mW. The cell area is 650,631 um2
+against 657,252 um2 in release 1.1 (no fill, taps or SRAMs), so the job
+has freed 6,621 um2 so far.
 
 ============================= ========== ========== ==========
 Slow corner                   Run 017    Run 018    Run 019

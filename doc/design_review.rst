@@ -254,12 +254,13 @@ power report as the only measured input.
        close it with at most 250 cells on a fixed tree. The update and swap
        enables of the update guard are exposed the same way.
      - serious
-     - No recovery is added after routing, and the paths keep at least
-       their release 1.1 slack (rounding +0.236 ns in the base). A trial of
-       recovery on the routed database resized 277 cells and took setup
-       from +0.091 to +0.046 ns for a saving too small to measure.
-     - path classes (rounding, update engine, select and swap) of each
-       level, run 018 and the release run
+     - No recovery is added after routing. A trial of recovery on release
+       1.1's routed database resized 277 cells and took setup from +0.091 to
+       +0.046 ns for a saving too small to measure. In run 020 the rounding
+       path kept +0.521 ns (+0.236 ns in release 1.1) and the update engine
+       +0.624 ns (+0.584), but the select and swap paths fell to +0.378 ns
+       (+0.683), an open miss. Both ECOs still closed (40 and 231 cells).
+     - path classes of runs 018 to 020
    * - P2
      - A gate's clock pin is ahead of its registers by the gate and its own
        tree. Balancing the groups to the main tree moves that by about
@@ -267,9 +268,9 @@ power report as the only measured input.
        register fails as in release 1.0.
      - serious
      - Gates with an enable through logic stay beside that logic. Every new
-       gate's enable is a flop that drives only the gate.
-     - enable table of the latency report, release 1.1 and run 018, and
-       the release run
+       gate's enable is a flop that drives only the gate. The downstream correlator's enable, through logic, read
+       +0.229 ns in run 020, an open miss.
+     - enable table of the latency report, runs 018 to 020
    * - P3
      - A register moved behind a new gate whose enable is registered loads
        one cycle late, so a coefficient swap would reach the multipliers a
@@ -288,11 +289,12 @@ power report as the only measured input.
      - moderate
      - Trials are judged by tree and flop power together and by the hold
        buffers. The SRAM clock drivers keep their 8x buffers.
-     - power by group and hold buffer count, run 018
+     - power by group and hold buffer count, runs 018 to 020
    * - P5
      - The plan counted 509 leaves, which cannot drive 4,598 flops at eight
        each. A leaf at eight sinks has no place for a flop that an ECO adds.
      - moderate
      - The count was corrected to 718 drivers. In the subtract stages, the
-       update engines and the register file a full leaf is split in two.
-     - clock leaves by region in the power report of each level
+       update engines and the register file a full leaf hands a sink to a
+       sibling, or is split under a parent with room.
+     - clock leaves by region in the power report, run 020 (none full)

@@ -44,6 +44,51 @@ foreach net [$block getNets] {
 
 # TIMING REPAIR
 global_route -start_incremental
+
+# CLOCK LEAVES AFTER ROUTING
+# The clock tree stage sizes each leaf with placement parasitics. In run 020
+# two leaves of the up capture read gate, whose registers lie on both sides
+# of an SRAM pair, drove 0.262 ns at the slow corner once routed (161 ps at
+# the typical corner, against 150). A leaf whose register clock pins see more
+# than 0.21 ns at the slow corner with the routed parasitics, about 135 ps at
+# the typical corner, takes the next larger buffer.
+set leaf_upsizes 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set size [regsub {^sg13g2_buf_} [[$buffer getMaster] getName] {}]
+    if {$size ni {2 4}} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+            set pins {}
+            break
+        }
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    foreach next {4 8} {
+        if {![llength $pins] || $next <= $size} {
+            continue
+        }
+        set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$worst <= 0.21} {
+            break
+        }
+        replace_cell [$buffer getName] sg13g2_buf_$next
+        incr leaf_upsizes
+    }
+}
+puts "Clock leaves upsized after routing: $leaf_upsizes"
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 

@@ -33,6 +33,10 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 017 94a6286     6       rev2  +0.066       0         +0.033     0       0            658,014  `017-release-1.1.rst`_
 018 f0c9baa     6       final +0.208       0         +0.035     0       0            646,038  `018-lighter-tree.rst`_
 019 d45245b     6       final +0.261       0         +0.012     0       0            650,631  `019-gated-registers.rst`_
+020 b5f4d34     6       final +0.054       0         +0.023     0       0            650,867  `020-release-1.2-attempt.rst`_
+020 b5f4d34     6       rev1  +0.055       0         +0.023     0       0            \-       `020-release-1.2-attempt.rst`_
+021 d45245b     6       trial \-            \-        \-         0       0 (router)   \-       `021-gate-retap-trial.rst`_
+022 b5f4d34\*\*\* 6     final +0.054       0         +0.023     0       0 (router)   \-       `022-leaf-upsizing.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -54,6 +58,9 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _017-release-1.1.rst: 017-release-1.1.rst
 .. _018-lighter-tree.rst: 018-lighter-tree.rst
 .. _019-gated-registers.rst: 019-gated-registers.rst
+.. _020-release-1.2-attempt.rst: 020-release-1.2-attempt.rst
+.. _021-gate-retap-trial.rst: 021-gate-retap-trial.rst
+.. _022-leaf-upsizing.rst: 022-leaf-upsizing.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as
@@ -71,3 +78,6 @@ after the ECO, since that sign-off run was stopped.
 Runs 018 and 019 were judged by sign-off's power, timing and electrical
 checks alone. Their DRC column is the router's count, and their area counts
 the antenna diodes as sign-off does.
+
+\*\*\* Run 022 is run 020's routed database through the repair stage of
+HEAD, judged by sign-off's clocks, slack, electrical and power checks.

@@ -20,7 +20,44 @@ The picture is revision 2, the last late change, as routed in run 017
 north edge, the `up` SRAMs along the south edge, and the keep-out for the
 trim fuse bank at the north-east corner.
 
-## Targets and results
+## Release 1.2, power recovery (open)
+
+Release 1.2 cuts the power on the sustained workload at 6.666 ns from
+59.97 mW to at most 54.0 mW, the goal of the locked limits, with everything
+else held as in release 1.1. It is **not signed off yet**, and release 1.1
+(94a6286) remains the last release with `SIGNOFF PASS`.
+
+The first release attempt (run 020, a fresh clone of b5f4d34 beside the
+locked limits) met the power goal and every check but one: the base gave
+52.71 mW, and `SIGNOFF FAIL` only on the clock pin slew (160.6 ps on 9 pins
+against 150 ps at the typical corner). Revision 1 failed on the same pins
+and the release was not made. HEAD adds a repair-stage step that upsizes a
+clock leaf that the routed parasitics show slow. On run 020's routed
+database (run 022) it took the slew to 150.6 ps on 1 pin, behind an 8x
+buffer that is not a leaf, so the check is still 0.6 ps short. A fresh
+release run of HEAD has not been made.
+
+| Target | Limit | Release 1.1 (run 017) | Run 020 base (b5f4d34) | State |
+|---|---|---|---|---|
+| power on the workload at 6.666 ns | at most 54.0 mW | 59.97 mW | 52.71 mW | met in run 020, not signed off |
+| clock pin slew, typical corner | 150 ps | 100 ps | 160.6 ps (150.6 ps in run 022) | missed |
+| `clk_smp` setup, slow corner | >= 0 | +0.088 ns | +0.054 ns | met |
+| hold, fast corner | >= 0 | +0.033 ns | +0.023 ns | met |
+| utilization | at most 46% | 45.5% | 45.3% | met |
+| cell area | recorded | 657,252 um2 | 650,867 um2 | 6,385 um2 freed |
+| register latency spread, slow | at most 0.40 ns | 1.021 ns | 0.903 ns | missed |
+| gated groups against the main tree's mean | within 0.15 ns | +0.707 ns | +0.483 ns (6 groups over) | missed |
+| gate enable slack | at least +0.306 ns | +0.421 ns | +0.229 ns | missed |
+| revision 1 ECO | at most 250 cells | 20 | 40 | met |
+
+The power came from two steps, each measured by sign-off's own power check
+and by `scripts/power_groups.tcl`: a lighter clock tree (leaves sized to
+their loads, run 018: 55.48 mW on the frozen RTL) and, because that left
+the goal unmet, five more clock gates with registered enables in front of
+403 flops that hold on most cycles (run 019: 52.71 mW). The records are
+`runs/018-lighter-tree.rst` to `runs/021-gate-retap-trial.rst`.
+
+## Targets and results of release 1.1
 
 Release 1.1 is commit 94a6286, and supersedes release 1.0 (30acb7a, signed
 off at 140 MHz). The base and both late changes are **signed off at 150
@@ -106,7 +143,7 @@ The grade's repairs and copies added 10,614 um2 of cells to release 1.0's.
 
 ## What is closed and what is open
 
-Closed:
+Closed (release 1.1):
 - Specification, interface note, integration notes and design review table
   (`doc/`), with every review finding covered by a bench run or flow run,
   the speed grade cases S1 to S4 included.
@@ -131,15 +168,39 @@ Closed:
   at the slow and fast corners, each read back by the tool that uses it,
   with their bad-input test (run 017).
 
+Closed for release 1.2 (not yet signed off as a whole):
+- Power report by group on each final database (`scripts/power_groups.tcl`,
+  run by `make signoff`), with its bad-input test.
+- Clock tree with leaves sized to their loads, a free sink on every leaf in
+  the late-change regions, and the SRAM clock drivers at 8x (run 020: no full
+  leaf in those regions, clock tree 10.0 mW against 14.8 mW).
+- No register copy without a load (11 fewer flops).
+- RTL with five more clock gates, each with an enable registered one cycle
+  early (`doc/specification.rst`, clock gating), passing the locked bench,
+  coverage, mutants, gate-level simulation and equivalence in run 020, with
+  both late-change patches applying unchanged.
+- Design review cases P1 to P5 in `doc/design_review.rst`.
+
 Open:
-- Nothing is on the pending list.
-- Weaknesses that runs 016 and 017 showed, with timing met: 11 register
-  copies take no load and only add flops to the chains; the registers
-  behind the up capture read gate arrive 0.715 ns after the mean once routed
-  (0.706 ns in revision 2), because the gate drives a long wire to its tree,
-  and the step that balances gated registers judges placement parasitics
-  only; and clock gate enables are still driven by single-size cells over
-  long wires (at least +0.306 ns of slack, in revision 2).
+- Release 1.2: the clock pin slew (150.6 ps on 1 pin after run 022's
+  repair step; the step that also took 8x buffers stopped the repair stage
+  with RSZ-0074), the gate enable floor, then a fresh `make signoff` and
+  `signoff run --release` of HEAD. Run 020's three configurations failed
+  only the clock pin slew (52.71, 52.79 and 52.80 mW; revision 2's ECO took
+  231 cells).
+- The pending list (`signoff/pending`) holds the clock pin slew of run 020
+  and the project's own rows for the latency targets and the gate enable
+  floor.
+- Register latency targets: spread 0.903 ns against 0.40 and six gated
+  groups beyond 0.15 ns in run 020. The late groups hang from the SRAMs'
+  part of the tree in the south band. A repair-stage step that moves those
+  gates up their driver chain halved both figures in trial run 021 but met
+  neither, and was not adopted.
+- The select and swap paths of the update guard lost 0.31 ns against
+  release 1.1 (+0.378 ns in run 020), which review case P1 does not allow.
+- Sizing recovery after routing was tried on release 1.1's routed database
+  (277 cells resized, setup from +0.091 to +0.046 ns at global-route
+  parasitics, no measurable saving) and is not in the flow.
 - The integration notes list what was not run at the chip level: capture
   and shift models at the typical corner, and a chip-level antenna and
   placement check with the fuse bank in the keep-out.

@@ -90,7 +90,75 @@ foreach net [$block getNets] {
 puts "Clock leaves upsized after routing: $leaf_upsizes"
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# GATE ENABLE DRIVERS
+# Each gate enable is held to the slack that release 1.1 left, whose least
+# was +0.306 ns. In run 020 the downstream correlator's enable came from a
+# 1x nand4, the only size there is, on 50 fF of wire, with 0.93 ns of slew at
+# the gate and so a long setup time. An enable driver whose gate pin sees
+# more than 0.5 ns at the slow corner gets a 4x buffer beside it.
+set dbu [$block getDefUnits]
+set enable_buffers 0
+foreach pin [get_pins -hierarchical *u_cell/GATE] {
+    if {[get_property $pin slew_max] <= 0.5} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    incr enable_buffers
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -buffer_name enable_buffer_$enable_buffers -net_name enable_net_$enable_buffers \
+        -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "Gate enables buffered: $enable_buffers"
+
+# MARGINS OF THE REPAIR
+# Two groups of paths keep more slack than the common 0.05 ns margin: the
+# gate enables (+0.306 ns, above) and the select and swap paths that the
+# second late change patches (+0.683 ns in release 1.1). For this session
+# only, their capture pins take more setup uncertainty, which on a pin
+# replaces the clock's 0.2 ns. The flow constraints stay as they are,
+# because at global route these paths read 0.6 ns worse than routed. The
+# pass only sizes cells, since rebuffering under the incremental route
+# stopped with RSZ-0074 (run 023).
+set_clock_uncertainty -setup 0.5 [get_pins -hierarchical *u_cell/CLK]
+set_clock_uncertainty -setup 0.85 [get_pins {*.u_coef.select_reg*/CLK u_regs.*swap_*/CLK}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
 repair_timing -hold -hold_margin 0.03
+
+# CLOCK BUFFERS WITH REGISTER LOADS
+# An 8x buffer of the tree that drives register clock pins beside other
+# buffers is no leaf for the step above. In run 022 one such net, which
+# crosses the up correlator's products, gave 150.6 ps at the typical corner
+# against 150. It takes the 16x buffer where its register pins see more than
+# 0.21 ns at the slow corner. Every net is timed before any buffer changes,
+# and this comes after the timing repair, because a 16x buffer resized under
+# the incremental route stopped repair_timing with RSZ-0074 (run 022).
+set strong_buffers {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+                && [$master findMTerm GCLK] eq "NULL"} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $pins] && [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] > 0.21} {
+        lappend strong_buffers [[$driver getInst] getName]
+    }
+}
+foreach name $strong_buffers {
+    replace_cell $name sg13g2_buf_16
+}
+puts "Clock buffers with register loads upsized to 16x: [llength $strong_buffers]"
 
 # LEGALIZATION
 # Only new and resized cells may move. The others are locked for the

@@ -23,11 +23,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # CELLS AND NETS BEFORE THE REPAIR
-remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# Master, place and orientation of every cell, and the pins of every net,
+# so that the route below can tell what the repair changed.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -35,12 +32,21 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
+proc take_snapshot {} {
+    global block cells_before pins_before
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins_before [$net getName] [net_pins $net]
+        }
     }
 }
+remove_fillers
+take_snapshot
 
 # TIMING REPAIR
 global_route -start_incremental
@@ -160,78 +166,86 @@ foreach name $strong_buffers {
 }
 puts "Clock buffers with register loads upsized to 16x: [llength $strong_buffers]"
 
-# LEGALIZATION
-# Only new and resized cells may move. The others are locked for the
-# detailed placer and placed again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-        continue
-    }
-    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net is rerouted when its pins changed or one of its cells moved or
-# changed size. The incremental global route has removed the wires of the
-# nets it marked, and this removes any that it missed.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+# ROUTE OF THE CHANGES
+# Legalization, wires of the changed nets, fill and detailed route, with
+# antenna rounds. It runs after the repair and again after each hold round
+# below.
+proc route_changes {} {
+    global block cells_before pins_before reports touched
+    # LEGALIZATION
+    # Only new and resized cells may move. The others are locked for the
+    # detailed placer and placed again afterwards.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+            continue
+        }
+        if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-        dict set touched $name $net
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-set wires_destroyed 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr wires_destroyed
+    check_placement -verbose
+
+    # WIRES OF CHANGED NETS
+    # A net is rerouted when its pins changed or one of its cells moved or
+    # changed size. The incremental global route has removed the wires of the
+    # nets it marked, and this removes any that it missed.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-}
-puts "Nets rerouted: [dict size $touched], wires removed: $wires_destroyed"
-global_route -end_incremental -congestion_report_file $reports/6_repair_congestion.rpt
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+            dict set touched $name $net
+        }
+    }
+    set wires_destroyed 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wires_destroyed
+        }
+    }
+    puts "Nets rerouted: [dict size $touched], wires removed: $wires_destroyed"
+    global_route -end_incremental -congestion_report_file $reports/6_repair_congestion.rpt
 
-# FILL
-# As in the routing stage, fill goes in ahead of detailed routing.
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
-global_connect
-
-# DETAILED ROUTE
-set drc_report $reports/6_repair_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 20
+    # FILL
+    # As in the routing stage, fill goes in ahead of detailed routing.
+    set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     filler_placement $fillers
     global_connect
+
+    # DETAILED ROUTE
+    set drc_report $reports/6_repair_drc.rpt
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -ratio_margin 20
+        filler_placement $fillers
+        global_connect
+        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    }
 }
+route_changes
 
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/6_repair_antennas.rpt
@@ -242,4 +256,50 @@ write_db $results/6_repair.odb
 set report [open $reports/6_repair.rpt w]
 puts $report "Repair: [dict size $touched] nets rerouted"
 puts $report "Detailed route: $violations violations, $antennas antenna violations"
+
+# HOLD ON THE ROUTED CHANGES
+# The hold repair above times the nets that it changes from global-route
+# estimates. In run 025 the path from u_dn.u_capture.write_word[38] to its
+# SRAM data input read +0.047 ns at the fast corner on the routed database
+# and -0.001 ns after this stage, its register output net 22 fF lighter once
+# rerouted. The stage's result is extracted as in the final stage, and while
+# a hold slack at either corner is below 0.01 ns, at most twice, the hold
+# repair runs again on those parasitics and its changes are routed. The
+# extracted SPEF is read over placement estimates, as in the late-change
+# repair, since a tree of global routes stops on nets that took an antenna
+# diode (RSZ-0074).
+set ::env(EXTRACT_STAGE) 6_repair
+for {set round 1} {1} {incr round} {
+    exec openroad -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl >@stdout 2>@stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/6_repair.$corner.spef
+    }
+    set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+    puts $report [format "Routed hold WNS %.3f ns (both corners), setup WNS %.3f ns at the slow corner with the repair's margins" \
+        $hold [sta::worst_slack -corner slow -max]]
+    if {$hold >= 0.01 || $round > 2} {
+        break
+    }
+    remove_fillers
+    take_snapshot
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/6_repair.$corner.spef
+    }
+    if {[catch {repair_timing -hold -hold_margin 0.03} message]} {
+        puts $report "Hold round $round stopped: $message"
+    }
+    route_changes
+    set violations [drt::detailed_route_num_drvs]
+    check_antennas -report_file $reports/6_repair_antennas.rpt
+    set antennas [ant::antenna_violation_count]
+    check_placement -verbose
+    write_db $results/6_repair.odb
+    puts $report "Hold round $round: [dict size $touched] nets rerouted"
+    puts $report "Detailed route: $violations violations, $antennas antenna violations"
+}
+foreach corner {slow fast} {
+    file delete $results/6_repair.$corner.spef
+}
 close $report

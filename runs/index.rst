@@ -37,6 +37,11 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 020 b5f4d34     6       rev1  +0.055       0         +0.023     0       0            \-       `020-release-1.2-attempt.rst`_
 021 d45245b     6       trial \-            \-        \-         0       0 (router)   \-       `021-gate-retap-trial.rst`_
 022 b5f4d34\*\*\* 6     final +0.054       0         +0.023     0       0 (router)   \-       `022-leaf-upsizing.rst`_
+023 a152e3c\*\*\* 6     trial \-            \-        \-         \-      \-           \-       `023-repair-margins-trial.rst`_
+024 39fde30\*\*\* 6     trial +0.052       0         -0.003     0       0 (router)   \-       `024-gate-own-buffers-trial.rst`_
+025 39fde30     6       final +0.055       0         -0.001     0       0            651,060  `025-release-1.2-attempt-2.rst`_
+025 39fde30     6       rev1  +0.056       0         +0.021     0       0            651,300  `025-release-1.2-attempt-2.rst`_
+025 39fde30     6       rev2  +0.048       0         +0.019     0       0            652,030  `025-release-1.2-attempt-2.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -61,6 +66,9 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _020-release-1.2-attempt.rst: 020-release-1.2-attempt.rst
 .. _021-gate-retap-trial.rst: 021-gate-retap-trial.rst
 .. _022-leaf-upsizing.rst: 022-leaf-upsizing.rst
+.. _023-repair-margins-trial.rst: 023-repair-margins-trial.rst
+.. _024-gate-own-buffers-trial.rst: 024-gate-own-buffers-trial.rst
+.. _025-release-1.2-attempt-2.rst: 025-release-1.2-attempt-2.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as
@@ -81,3 +89,9 @@ the antenna diodes as sign-off does.
 
 \*\*\* Run 022 is run 020's routed database through the repair stage of
 HEAD, judged by sign-off's clocks, slack, electrical and power checks.
+
+Run 023 is a trial on run 020's routed database that gave no figures. Run
+024 is run 025's routed database through the repair stage of 39fde30 with
+a step that gives each late gate a clock buffer of its own, judged by
+sign-off's clocks, slack, electrical and power checks. Run 025's areas are
+sign-off's cell area, antenna diodes included.

@@ -27,35 +27,44 @@ Release 1.2 cuts the power on the sustained workload at 6.666 ns from
 else held as in release 1.1. It is **not signed off yet**, and release 1.1
 (94a6286) remains the last release with `SIGNOFF PASS`.
 
-The first release attempt (run 020, a fresh clone of b5f4d34 beside the
-locked limits) met the power goal and every check but one: the base gave
-52.71 mW, and `SIGNOFF FAIL` only on the clock pin slew (160.6 ps on 9 pins
-against 150 ps at the typical corner). Revision 1 failed on the same pins
-and the release was not made. HEAD adds a repair-stage step that upsizes a
-clock leaf that the routed parasitics show slow. On run 020's routed
-database (run 022) it took the slew to 150.6 ps on 1 pin, behind an 8x
-buffer that is not a leaf, so the check is still 0.6 ps short. A fresh
-release run of HEAD has not been made.
+The second release attempt (run 025, a fresh clone of 39fde30 beside the
+locked limits) gave `SIGNOFF PASS` for `echo_canceller_rev1` and
+`echo_canceller_rev2` with the power goal, and `SIGNOFF FAIL` for the base
+on one hold path (-0.66 ps at the fast corner, a register output to an SRAM
+data input, which its rerouting after the repair stage's hold pass had
+sped up). Commit 76781a0 makes the repair stage extract its own result and
+repeat the hold repair on it (on run 025's routed database: -0.001 to
++0.025 ns). A fresh release run of 76781a0 (run 026) had not ended when
+this was written.
 
-| Target | Limit | Release 1.1 (run 017) | Run 020 base (b5f4d34) | State |
+| Target | Limit | Release 1.1 (run 017) | Run 025 base (39fde30) | State |
 |---|---|---|---|---|
-| power on the workload at 6.666 ns | at most 54.0 mW | 59.97 mW | 52.71 mW | met in run 020, not signed off |
-| clock pin slew, typical corner | 150 ps | 100 ps | 160.6 ps (150.6 ps in run 022) | missed |
-| `clk_smp` setup, slow corner | >= 0 | +0.088 ns | +0.054 ns | met |
-| hold, fast corner | >= 0 | +0.033 ns | +0.023 ns | met |
-| utilization | at most 46% | 45.5% | 45.3% | met |
-| cell area | recorded | 657,252 um2 | 650,867 um2 | 6,385 um2 freed |
-| register latency spread, slow | at most 0.40 ns | 1.021 ns | 0.903 ns | missed |
-| gated groups against the main tree's mean | within 0.15 ns | +0.707 ns | +0.483 ns (6 groups over) | missed |
-| gate enable slack | at least +0.306 ns | +0.421 ns | +0.229 ns | missed |
-| revision 1 ECO | at most 250 cells | 20 | 40 | met |
+| power on the workload at 6.666 ns | at most 54.0 mW | 59.97 mW | 52.72 mW (rev1 52.80, rev2 52.81) | met, signed off for the revisions only |
+| clock pin slew, typical corner | 150 ps | 100 ps | within the limit | met |
+| `clk_smp` setup, slow corner | >= 0 | +0.088 ns | +0.055 ns | met |
+| hold, fast corner | >= 0 | +0.033 ns | -0.001 ns (rev1 +0.021, rev2 +0.019) | base missed, fix in 76781a0 |
+| utilization | at most 46% | 45.5% | 45.3% (run 020) | met |
+| cell area | recorded | 657,252 um2 | 651,060 um2 | 6,192 um2 freed |
+| register latency spread, slow | at most 0.40 ns | 1.021 ns | 0.819 ns (0.449 ns in trial run 024) | missed after three attempts |
+| gated groups against the main tree's mean | within 0.15 ns | +0.707 ns | +0.483 ns, 6 over (+0.165 ns, 1 over, in run 024) | missed after three attempts |
+| gate enable slack | at least +0.306 ns | +0.421 ns | +0.538 ns | met |
+| select and swap paths (review case P1) | at least +0.683 ns | +0.683 ns | not measured (+0.378 ns in run 020) | open |
+| revision 2 ECO | at most 250 cells | 139 | 231 | met |
 
 The power came from two steps, each measured by sign-off's own power check
 and by `scripts/power_groups.tcl`: a lighter clock tree (leaves sized to
 their loads, run 018: 55.48 mW on the frozen RTL) and, because that left
 the goal unmet, five more clock gates with registered enables in front of
 403 flops that hold on most cycles (run 019: 52.71 mW). The records are
-`runs/018-lighter-tree.rst` to `runs/021-gate-retap-trial.rst`.
+`runs/018-lighter-tree.rst` to `runs/025-release-1.2-attempt-2.rst`.
+
+The latency targets were tried three times: the lighter tree (runs 018 and
+020), late gates moved up their driver chain (trial run 021) and late
+gates given clock buffers of their own after routing (trial run 024, the
+best figures: spread 0.449 ns, one group at +0.165 ns). The last step is
+not in the flow, since neither late change nor the rest of sign-off has
+run on it; the main tree alone spans 0.384 ns at the slow corner, so a
+spread of 0.40 ns also needs a tighter main tree.
 
 ## Targets and results of release 1.1
 
@@ -182,22 +191,21 @@ Closed for release 1.2 (not yet signed off as a whole):
 - Design review cases P1 to P5 in `doc/design_review.rst`.
 
 Open:
-- Release 1.2: the clock pin slew (150.6 ps on 1 pin after run 022's
-  repair step; the step that also took 8x buffers stopped the repair stage
-  with RSZ-0074), the gate enable floor, then a fresh `make signoff` and
-  `signoff run --release` of HEAD. Run 020's three configurations failed
-  only the clock pin slew (52.71, 52.79 and 52.80 mW; revision 2's ECO took
-  231 cells).
-- The pending list (`signoff/pending`) holds the clock pin slew of run 020
-  and the project's own rows for the latency targets and the gate enable
-  floor.
-- Register latency targets: spread 0.903 ns against 0.40 and six gated
-  groups beyond 0.15 ns in run 020. The late groups hang from the SRAMs'
-  part of the tree in the south band. A repair-stage step that moves those
-  gates up their driver chain halved both figures in trial run 021 but met
-  neither, and was not adopted.
+- Release 1.2: the base's hold (one path, -0.66 ps in run 025), then
+  `signoff run --release` on all three configurations of a fresh run of
+  76781a0 (run 026).
+- The pending list (`signoff/pending`) holds only the project's own rows:
+  the two latency targets with their best figures, and the select and swap
+  paths.
+- Register latency targets, missed after three attempts (runs 018/020,
+  021, 024): spread 0.819 ns in run 025 and 0.449 ns in trial run 024,
+  against 0.40; worst gated group +0.483 ns (run 025) and +0.165 ns (run
+  024), against 0.15. The late groups hang from the SRAMs' part of the
+  tree in the south band, and the main tree alone spans 0.384 ns.
 - The select and swap paths of the update guard lost 0.31 ns against
   release 1.1 (+0.378 ns in run 020), which review case P1 does not allow.
+  Run 025's flow gives these paths 0.85 ns of setup uncertainty in a
+  sizing pass, but their class report was not run on its databases.
 - Sizing recovery after routing was tried on release 1.1's routed database
   (277 cells resized, setup from +0.091 to +0.046 ns at global-route
   parasitics, no measurable saving) and is not in the flow.

@@ -112,5 +112,21 @@ the worst setup is +3.571 ns (``u_bridge_mgmt.payload_data[18]`` to
 ``u_bridge_smp.copy_data_dn[18]``) and the worst hold is the same -0.001 ns
 path. The full lists stand in ``build/signoff/base_paths/`` of the run.
 
-Not run: ``signoff run --release``, since the base did not pass; the select
-and swap class report (``scripts/path_classes.tcl``) on these databases.
+Worst setup path by class (``scripts/path_classes.tcl`` with sign-off's
+slow-corner parasitics, run after the make on the three final databases):
+
+================================= ========= ========= =========
+Class                             Base      Rev 1     Rev 2
+================================= ========= ========= =========
+clock gate enables                +0.538    +0.548    +0.446
+rounding (tree 2 to subtract)     +0.521    +0.118    +0.118
+update engine (update guard)      +0.624    +0.624    +0.119
+select and swap (update guard)    +0.662    +0.662    +0.607
+SRAM inputs                       +0.055
+SRAM read registers               +0.813
+================================= ========= ========= =========
+
+The select and swap paths gained 0.28 ns against run 020 (+0.378 ns) and
+stay 0.021 ns under release 1.1's +0.683 ns in the base (review case P1).
+
+Not run: ``signoff run --release``, since the base did not pass.

@@ -48,7 +48,7 @@ this was written.
 | register latency spread, slow | at most 0.40 ns | 1.021 ns | 0.819 ns (0.449 ns in trial run 024) | missed after three attempts |
 | gated groups against the main tree's mean | within 0.15 ns | +0.707 ns | +0.483 ns, 6 over (+0.165 ns, 1 over, in run 024) | missed after three attempts |
 | gate enable slack | at least +0.306 ns | +0.421 ns | +0.538 ns | met |
-| select and swap paths (review case P1) | at least +0.683 ns | +0.683 ns | not measured (+0.378 ns in run 020) | open |
+| select and swap paths (review case P1) | at least +0.683 ns | +0.683 ns | +0.662 ns (rev2 +0.607) | missed by 0.021 ns |
 | revision 2 ECO | at most 250 cells | 139 | 231 | met |
 
 The power came from two steps, each measured by sign-off's own power check
@@ -204,8 +204,8 @@ Open:
   tree in the south band, and the main tree alone spans 0.384 ns.
 - The select and swap paths of the update guard lost 0.31 ns against
   release 1.1 (+0.378 ns in run 020), which review case P1 does not allow.
-  Run 025's flow gives these paths 0.85 ns of setup uncertainty in a
-  sizing pass, but their class report was not run on its databases.
+  Run 025's flow, which gives these paths 0.85 ns of setup uncertainty in
+  a sizing pass, took them to +0.662 ns (base) and +0.607 ns (revision 2).
 - Sizing recovery after routing was tried on release 1.1's routed database
   (277 cells resized, setup from +0.091 to +0.046 ns at global-route
   parasitics, no measurable saving) and is not in the flow.

@@ -259,8 +259,11 @@ power report as the only measured input.
        +0.046 ns for a saving too small to measure. In run 020 the rounding
        path kept +0.521 ns (+0.236 ns in release 1.1) and the update engine
        +0.624 ns (+0.584), but the select and swap paths fell to +0.378 ns
-       (+0.683), an open miss. Both ECOs still closed (40 and 231 cells).
-     - path classes of runs 018 to 020
+       (+0.683). The repair stage now sizes these paths with 0.85 ns of
+       setup uncertainty, which took them to +0.662 ns in run 025, still
+       0.021 ns short: an open miss. Both ECOs closed (28 and 231 cells in
+       sign-off's count, run 025).
+     - path classes of runs 018 to 020 and 025
    * - P2
      - A gate's clock pin is ahead of its registers by the gate and its own
        tree. Balancing the groups to the main tree moves that by about
@@ -268,9 +271,12 @@ power report as the only measured input.
        register fails as in release 1.0.
      - serious
      - Gates with an enable through logic stay beside that logic. Every new
-       gate's enable is a flop that drives only the gate. The downstream correlator's enable, through logic, read
-       +0.229 ns in run 020, an open miss.
-     - enable table of the latency report, runs 018 to 020
+       gate's enable is a flop that drives only the gate. The downstream
+       correlator's enable, through logic, read +0.229 ns in run 020. The
+       repair stage now buffers an enable whose gate pin sees more than
+       0.5 ns of slew and sizes the enable paths with 0.5 ns of setup
+       uncertainty: the least enable slack was +0.538 ns in run 025.
+     - enable table of the latency report, runs 018 to 020 and 025
    * - P3
      - A register moved behind a new gate whose enable is registered loads
        one cycle late, so a coefficient swap would reach the multipliers a

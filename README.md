@@ -34,8 +34,11 @@ on one hold path (-0.66 ps at the fast corner, a register output to an SRAM
 data input, which its rerouting after the repair stage's hold pass had
 sped up). Commit 76781a0 makes the repair stage extract its own result and
 repeat the hold repair on it (on run 025's routed database: -0.001 to
-+0.025 ns). A fresh release run of 76781a0 (run 026) had not ended when
-this was written.
++0.025 ns). In run 026, one `make -j3 signoff SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record` on a fresh clone of 76781a0 beside the locked
+limits, the base gave `SIGNOFF PASS` (52.72 mW, setup +0.055 ns, hold
++0.025 ns); the revisions' sign-off and `signoff run --release` had not
+ended when this was written.
 
 | Target | Limit | Release 1.1 (run 017) | Run 025 base (39fde30) | State |
 |---|---|---|---|---|

@@ -5,8 +5,9 @@ Echo canceller integration notes
 macro. It holds the two cancellers, the packet engine and eight SRAMs, has
 its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
-Every measured figure below comes from run 017 (commit 94a6286, release
-1.1 at 150 MHz), either from its routed databases, from the views made of
+The clock insertion delay and the power come from run 026 (commit 76781a0,
+release 1.2). Every other measured figure below comes from run 017 (commit
+94a6286, release 1.1 at 150 MHz), either from its routed databases, from the views made of
 them or, for the IR drop, from its sign-off runs. The budgets come from the
 constraints of each mode. The two
 revisions keep the outline, pins, SRAMs and clock tree of the base design, so
@@ -128,25 +129,33 @@ as well. Both resets are asynchronous and active low, and each is released
 inside the block through a synchronizer of its own domain.
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
-We measured it on the views of run 017 with each corner's parasitics in a
-session of its own, with an ideal edge at the pin (no driving cell) and the 5% OCV of the
-constraints. Each register counts midway between its early and late
-arrival. SRAM clock pins and clock gates are not among the registers.
+We measured it on the views of run 026 (commit 76781a0, the release 1.2
+run) with each corner's parasitics in a session of its own, with an ideal
+edge at the pin (no driving cell) and the 5% OCV of the constraints. Each
+register counts midway between its early and late arrival. SRAM clock pins
+and clock gates are not among the registers. The chip balances its tree to
+the mean of each corner.
 
 ============ ======== ========= ============ ============ ============
 Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
 ============ ======== ========= ============ ============ ============
-``clk_smp``  slow     4,429     1.698        1.913        2.719
-``clk_smp``  typical  4,429     1.062        1.199        1.683
-``clk_smp``  fast     4,429     0.712        0.807        1.106
-``clk_mgmt`` slow     169       0.594        0.610        0.640
-``clk_mgmt`` typical  169       0.373        0.383        0.400
-``clk_mgmt`` fast     169       0.250        0.256        0.265
+``clk_smp``  slow     4,429     1.611        1.890        2.431
+``clk_smp``  typical  4,429     1.014        1.191        1.559
+``clk_smp``  fast     4,429     0.685        0.807        1.075
+``clk_mgmt`` slow     169       0.560        0.591        0.640
+``clk_mgmt`` typical  169       0.352        0.374        0.404
+``clk_mgmt`` fast     169       0.238        0.254        0.273
 ============ ======== ========= ============ ============ ============
 
-The revisions were measured the same way on their views of run 017. Their
-figures differ from the base by at most 10 ps (the slow ``clk_smp`` maximum is 2.709 ns in revision 1 and 2.710 ns in revision 2, each mean 1.912 or 1.913 ns), so the table holds for
-them.
+The revisions were measured the same way on their views of run 026. Their
+``clk_smp`` figures differ from the base by at most 1 ps (revision 1 slow:
+1.610, 1.889 and 2.431 ns), so the table holds for them. Release 1.1's
+slow ``clk_smp`` figures were 1.698, 1.913 and 2.719 ns (run 017).
+
+Power on the sustained workload at 6.666 ns (sign-off's power check,
+typical corner, extracted parasitics, run 026): base 52.720 mW, revision 1
+52.801 mW, revision 2 52.812 mW, against 59.97, 60.05 and 60.06 mW in
+release 1.1 (run 017).
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. The chip's clock for the converters and the AGC must therefore
@@ -154,8 +163,8 @@ reach their registers at the block's mean ``clk_smp`` arrival, and the
 telemetry link's clock at the mean ``clk_mgmt`` arrival.
 
 The Liberty models hold the insertion delay inside their arcs and also give
-it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.501 and 2.719 ns
-for ``clk_smp`` at the slow corner). The minimum is lower than in the table
+it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.427 and 2.431 ns
+for ``clk_smp`` at the slow corner, run 026). The minimum is lower than in the table
 because the model also counts the SRAM clock pins and has no OCV derate. The
 chip's tree must treat the block's clock pins as sinks with that latency
 behind them, so that the converters' registers are clocked at the block's

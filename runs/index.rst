@@ -42,6 +42,9 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 025 39fde30     6       final +0.055       0         -0.001     0       0            651,060  `025-release-1.2-attempt-2.rst`_
 025 39fde30     6       rev1  +0.056       0         +0.021     0       0            651,300  `025-release-1.2-attempt-2.rst`_
 025 39fde30     6       rev2  +0.048       0         +0.019     0       0            652,030  `025-release-1.2-attempt-2.rst`_
+026 76781a0     6       final +0.055       0         +0.025     0       0            651,110  `026-release-1.2.rst`_
+026 76781a0     6       rev1  +0.056       0         +0.024     0       0            651,330  `026-release-1.2.rst`_
+026 76781a0     6       rev2  +0.028       0         +0.023     0       0            652,060  `026-release-1.2.rst`_
 === =========== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -69,6 +72,7 @@ Run Commit      TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC mark
 .. _023-repair-margins-trial.rst: 023-repair-margins-trial.rst
 .. _024-gate-own-buffers-trial.rst: 024-gate-own-buffers-trial.rst
 .. _025-release-1.2-attempt-2.rst: 025-release-1.2-attempt-2.rst
+.. _026-release-1.2.rst: 026-release-1.2.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as

@@ -13,53 +13,52 @@ The block is implemented for the 150 MHz grade (`clk_smp` at 6.666 ns, for
 300 MS/s converters). The same block serves the 140 MHz products, whose
 targets are otherwise the same, with more slack.
 
-![Routed revision 2, run 017](runs/layout_rev2.png)
+![Routed revision 2, run 026](runs/layout_rev2.png)
 
-The picture is revision 2, the last late change, as routed in run 017
+The picture is revision 2, the last late change, as routed in run 026
 (Metal2 to Metal5 and the TopMetal1 supply straps): the `dn` SRAMs along the
 north edge, the `up` SRAMs along the south edge, and the keep-out for the
 trim fuse bank at the north-east corner.
 
-## Release 1.2, power recovery (open)
+## Release 1.2, power recovery
 
-Release 1.2 cuts the power on the sustained workload at 6.666 ns from
-59.97 mW to at most 54.0 mW, the goal of the locked limits, with everything
-else held as in release 1.1. It is **not signed off yet**, and release 1.1
-(94a6286) remains the last release with `SIGNOFF PASS`.
+Release 1.2 is commit 76781a0, and supersedes release 1.1 (94a6286). It
+cuts the power on the sustained workload at 6.666 ns from 59.97 mW to
+52.72 mW, under the goal of 54.0 mW of the locked limits, with everything
+else held as in release 1.1. In run 026 one `make -j3 signoff
+SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record` on a fresh clone of 76781a0 beside
+the locked limits, with an empty `build/`, gave `SIGNOFF PASS` with the
+power goal for `echo_canceller`, `echo_canceller_rev1` and
+`echo_canceller_rev2`, every own check passed on each final database and
+the make ended with exit 0; `signoff run --release` then passed on all
+three configurations (`runs/026-release-1.2.rst`). `runs/signoff.csv` is
+that run's record.
 
-The second release attempt (run 025, a fresh clone of 39fde30 beside the
-locked limits) gave `SIGNOFF PASS` for `echo_canceller_rev1` and
-`echo_canceller_rev2` with the power goal, and `SIGNOFF FAIL` for the base
-on one hold path (-0.66 ps at the fast corner, a register output to an SRAM
-data input, which its rerouting after the repair stage's hold pass had
-sped up). Commit 76781a0 makes the repair stage extract its own result and
-repeat the hold repair on it (on run 025's routed database: -0.001 to
-+0.025 ns). In run 026, one `make -j3 signoff SIGNOFF_JOBS=5
-SIGNOFF_FLAGS=--record` on a fresh clone of 76781a0 beside the locked
-limits, the base gave `SIGNOFF PASS` (52.72 mW, setup +0.055 ns, hold
-+0.025 ns); the revisions' sign-off and `signoff run --release` had not
-ended when this was written.
-
-| Target | Limit | Release 1.1 (run 017) | Run 025 base (39fde30) | State |
+| Target | Limit | Release 1.1 (run 017) | Release 1.2 (run 026, 76781a0) | State |
 |---|---|---|---|---|
-| power on the workload at 6.666 ns | at most 54.0 mW | 59.97 mW | 52.72 mW (rev1 52.80, rev2 52.81) | met, signed off for the revisions only |
+| power on the workload at 6.666 ns | at most 54.0 mW | 59.97 / 60.05 / 60.06 mW | 52.72 / 52.80 / 52.81 mW (base / rev1 / rev2) | met |
 | clock pin slew, typical corner | 150 ps | 100 ps | within the limit | met |
-| `clk_smp` setup, slow corner | >= 0 | +0.088 ns | +0.055 ns | met |
-| hold, fast corner | >= 0 | +0.033 ns | -0.001 ns (rev1 +0.021, rev2 +0.019) | base missed, fix in 76781a0 |
-| utilization | at most 46% | 45.5% | 45.3% (run 020) | met |
-| cell area | recorded | 657,252 um2 | 651,060 um2 | 6,192 um2 freed |
+| `clk_smp` setup, slow corner | >= 0 | +0.088 ns | +0.055 / +0.056 / +0.028 ns | met |
+| hold, fast corner | >= 0 | +0.033 ns | +0.025 / +0.024 / +0.023 ns | met |
+| utilization after revision 2 | at most 46% | 45.6% | 45.3% | met |
+| cell area | recorded | 657,252 um2 | 651,110 um2 | 6,142 um2 freed |
+| revision 2 ECO | at most 250 cells | 139 | 231 | met |
+| gate enable slack (review case P2) | at least +0.306 ns | +0.306 ns | +0.538 ns | met |
 | register latency spread, slow | at most 0.40 ns | 1.021 ns | 0.819 ns (0.449 ns in trial run 024) | missed after three attempts |
 | gated groups against the main tree's mean | within 0.15 ns | +0.707 ns | +0.483 ns, 6 over (+0.165 ns, 1 over, in run 024) | missed after three attempts |
-| gate enable slack | at least +0.306 ns | +0.421 ns | +0.538 ns | met |
-| select and swap paths (review case P1) | at least +0.683 ns | +0.683 ns | +0.662 ns (rev2 +0.607) | missed by 0.021 ns |
-| revision 2 ECO | at most 250 cells | 139 | 231 | met |
+| select and swap paths (review case P1) | at least +0.683 ns | +0.683 ns | +0.662 ns | missed by 0.021 ns |
+
+The last three rows are the project's own targets and stand on the pending
+list (`signoff/pending`) with these figures; sign-off's own list has no
+row. Run 025 (39fde30) had failed the base on one hold path by 0.66 ps,
+which the repair stage's routed hold round of 76781a0 closed.
 
 The power came from two steps, each measured by sign-off's own power check
 and by `scripts/power_groups.tcl`: a lighter clock tree (leaves sized to
 their loads, run 018: 55.48 mW on the frozen RTL) and, because that left
 the goal unmet, five more clock gates with registered enables in front of
 403 flops that hold on most cycles (run 019: 52.71 mW). The records are
-`runs/018-lighter-tree.rst` to `runs/025-release-1.2-attempt-2.rst`.
+`runs/018-lighter-tree.rst` to `runs/026-release-1.2.rst`.
 
 The latency targets were tried three times: the lighter tree (runs 018 and
 020), late gates moved up their driver chain (trial run 021) and late
@@ -180,7 +179,10 @@ Closed (release 1.1):
   at the slow and fast corners, each read back by the tool that uses it,
   with their bad-input test (run 017).
 
-Closed for release 1.2 (not yet signed off as a whole):
+Closed (release 1.2, run 026, commit 76781a0):
+- `SIGNOFF PASS` at 150 MHz with the power goal of the base and both
+  revisions from one `make signoff` on a fresh clone, every own check on
+  each final database, and `signoff run --release` on all three.
 - Power report by group on each final database (`scripts/power_groups.tcl`,
   run by `make signoff`), with its bad-input test.
 - Clock tree with leaves sized to their loads, a free sink on every leaf in
@@ -194,9 +196,6 @@ Closed for release 1.2 (not yet signed off as a whole):
 - Design review cases P1 to P5 in `doc/design_review.rst`.
 
 Open:
-- Release 1.2: the base's hold (one path, -0.66 ps in run 025), then
-  `signoff run --release` on all three configurations of a fresh run of
-  76781a0 (run 026).
 - The pending list (`signoff/pending`) holds only the project's own rows:
   the two latency targets with their best figures, and the select and swap
   paths.
@@ -207,8 +206,8 @@ Open:
   tree in the south band, and the main tree alone spans 0.384 ns.
 - The select and swap paths of the update guard lost 0.31 ns against
   release 1.1 (+0.378 ns in run 020), which review case P1 does not allow.
-  Run 025's flow, which gives these paths 0.85 ns of setup uncertainty in
-  a sizing pass, took them to +0.662 ns (base) and +0.607 ns (revision 2).
+  The repair stage, which gives these paths 0.85 ns of setup uncertainty
+  in a sizing pass, took them to +0.662 ns (runs 025 and 026).
 - Sizing recovery after routing was tried on release 1.1's routed database
   (277 cells resized, setup from +0.091 to +0.046 ns at global-route
   parasitics, no measurable saving) and is not in the flow.

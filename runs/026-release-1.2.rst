@@ -11,13 +11,13 @@ repair stage's routed hold round.
 Verdicts
 --------
 
-====================== =============================== ===============================
-Configuration          ``make signoff``                ``signoff run --release``
-====================== =============================== ===============================
-``echo_canceller``     SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks (lock, record)
-``echo_canceller_rev1`` SIGNOFF PASS, 30 checks        SIGNOFF PASS, 31 checks
-``echo_canceller_rev2`` SIGNOFF PASS, 30 checks        SIGNOFF PASS, 31 checks
-====================== =============================== ===============================
+======================= =============================== ========================================
+Configuration           ``make signoff``                ``signoff run --release``
+======================= =============================== ========================================
+``echo_canceller``      SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks (lock, record)
+``echo_canceller_rev1`` SIGNOFF PASS, 30 checks         SIGNOFF PASS, 31 checks
+``echo_canceller_rev2`` SIGNOFF PASS, 30 checks         SIGNOFF PASS, 31 checks
+======================= =============================== ========================================
 
 ``make signoff`` also ran, on each final database, the scan shift, the
 four-state check, the floorplan and scan targets, the SRAM input report,

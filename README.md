@@ -226,7 +226,7 @@ KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: model self-checks, signoff's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and its bad-input test, and `signoff run --early` |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/flow/` |
 | `make final` | every stage to the routed database, GDS, netlist and SPEF |
-| `make -j3 signoff SIGNOFF_JOBS=5` | every level to GDS (base, `rev1`, `rev2`), the whole sign-off run of each, and on each final database the scan shift, four-state and floorplan checks, the SRAM input report, the worst paths of each mode, the register latency report, the strict antenna deck and, for a revision, the fixed SRAMs; then the views and every bad-input test (3 h 51 min in run 017) |
+| `make -j3 signoff SIGNOFF_JOBS=5` | every level to GDS (base, `rev1`, `rev2`), the whole sign-off run of each, and on each final database the scan shift, four-state and floorplan checks, the SRAM input report, the worst paths of each mode, the register latency report, the strict antenna deck and, for a revision, the fixed SRAMs; then the views and every bad-input test (3 h 51 min in run 017, 1 h 41 min on this machine in run 026) |
 | `make antenna-base`, `antenna-rev1`, `antenna-rev2` | the kit's antenna deck without diode credit on the design's GDS, failing on any marker; `make antenna-bad-test` requires it to fail on a wire of ratio 410 |
 | `make power-base`, `power-rev1`, `power-rev2` | power of the sign-off workload by group (flops by unit, clock buffers by drive and level, clock gates, delay buffers, logic, SRAMs, physical cells) and the clock leaves by sink count and region; `make power-bad-test` requires it to fail on a table with one row deleted and on one with a figure replaced by text |
 | `make views` | hand-off views of the base and both revisions into `build/views/`, each read back by the tool that consumes it |

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage $::env(FLOW_RESULTS)/3_pdn.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,6 +34,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Copied registers moved to their loads: $moved_copies"
+
+# SPARE CELLS
+# Clusters for changes in metal only, made once the design has its places
+# and before the chains are stitched, so that the spare flops join them.
+spare_insert $block
 
 # SCAN CHAINS
 stitch_scan_chains $::env(FLOW_REPORTS)/scan_chains.txt
@@ -85,6 +91,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_fix $block
 
 # SUPPLIES AND CONSTRAINTS
 global_connect

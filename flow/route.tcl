@@ -128,9 +128,93 @@ report_global_route "after repair" $congestion $report_file
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
+# DECAP
+# Decap goes in once, here, and is LOCKED. The kit's decap masters are
+# spacer cells, which every later fill removal deletes unless locked, and
+# decap placed again beside routed wires breaks M1.b. Every gap first takes
+# the largest cells that fit, then only the 8-site decap within reach of a
+# clock buffer or an FIR product register stays, since those switch every
+# cycle. Gaps within reach of the registers where the late changes land
+# keep their room for the changes' cells, as do the small gaps everywhere
+# for the repair stage's hold buffers.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1} -prefix DECAP_
+
+set bin [expr {50 * $dbu}]
+proc bin_points {insts radius} {
+    global bin
+    set bins [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] [list $x $y]
+    }
+    return [list $bins $radius]
+}
+proc near {points x y} {
+    global bin
+    lassign $points bins radius
+    set column [expr {$x / $bin}]
+    set row [expr {$y / $bin}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$column + $dx}],[expr {$row + $dy}]
+            if {![dict exists $bins $key]} {
+                continue
+            }
+            foreach point [dict get $bins $key] {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $radius} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set switching {}
+set changing {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend switching $inst
+        }
+    } elseif {[$master isSequential] && [string match *.u_fir.*product* $name]} {
+        lappend switching $inst
+    }
+    if {[$master isSequential] && ([string match u_*.u_sub.* $name] || [string match u_*.u_update.* $name]
+            || [string match u_regs.g_direction* $name] || [string match u_*.u_capture.sat_* $name])} {
+        lappend changing $inst
+    }
+}
+set switching [bin_points $switching [expr {15 * $dbu}]]
+set changing [bin_points $changing [expr {30 * $dbu}]]
+
+set decap_kept 0
+foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] getName] eq "sg13g2_decap_8" && [near $switching $x $y] && ![near $changing $x $y]} {
+        $inst setPlacementStatus LOCKED
+        incr decap_kept
+    } else {
+        odb::dbInst_destroy $inst
+    }
+}
+puts "Decap cells kept: $decap_kept"
+if {!$decap_kept} {
+    error "no decap cell placed"
+}
+
 # FILL
-# Plain fill only. The kit's decap cells break M1.b, and fill placed before
-# detailed routing routes clean.
+# Plain fill in the rest. Fill placed before detailed routing routes clean.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 global_connect

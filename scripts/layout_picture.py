@@ -48,6 +48,24 @@ while not iterator.at_end():
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
+# MARKED AREAS
+# Boxes in microns, one "left bottom right top" a line, drawn as thick
+# black frames over the layers (the spare clusters, say).
+marks = globals().get("marks", "")
+if marks:
+    marker = layout.layer(pya.LayerInfo(1000, 0, "marks"))
+    with open(marks) as handle:
+        for line in handle:
+            left, bottom, right, top = (float(value) for value in line.split())
+            layout.top_cell().shapes(marker).insert(pya.DBox(left, bottom, right, top).enlarged(6, 6))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.frame_color = 0x000000
+    properties.fill_color = 0x000000
+    properties.dither_pattern = 1
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+
 box = layout.top_cell().dbbox()
 view.zoom_box(box)
 height = int(width * box.height() / box.width())

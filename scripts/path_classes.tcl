@@ -29,6 +29,7 @@ set classes {
     "select and swap (update guard)"       {}                        {*.u_coef.select_reg*/D *.u_coef.flip_reg/D u_regs.*swap_*/D}
     "SRAM inputs"                          {}                        {*.u_macro/A_*}
     "SRAM read registers"                  {*.u_macro/A_CLK}         {}
+    "guard flag and count"                 {}                        {u_regs.*guard*/D spare_regs_*/D}
 }
 foreach {name from to} $classes {
     set arguments [list -path_delay max -group_path_count 1 -sort_by_slack]

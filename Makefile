@@ -59,9 +59,9 @@ $(eval $(call stamp,synth,$(RTL),$(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(SYNTH_ODB) flow/config.mk flow/load.tcl flow/floorplan.tcl flow/scan.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,pdn,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/load.tcl flow/pdn.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,place,$(FLOW_RESULTS)/3_pdn.odb flow/config.mk flow/load.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS)))
-$(eval $(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/config.mk flow/load.tcl flow/cts.tcl $(CONSTRAINTS)))
-$(eval $(call stamp,route,$(FLOW_RESULTS)/5_cts.odb flow/config.mk flow/load.tcl flow/route.tcl $(CONSTRAINTS)))
-$(eval $(call stamp,repair,$(FLOW_RESULTS)/6_route.odb flow/config.mk flow/load.tcl flow/extract.tcl flow/repair.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,cts,$(FLOW_RESULTS)/4_place.odb flow/config.mk flow/load.tcl flow/cts.tcl flow/spares.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,route,$(FLOW_RESULTS)/5_cts.odb flow/config.mk flow/load.tcl flow/route.tcl flow/spares.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,repair,$(FLOW_RESULTS)/6_route.odb flow/config.mk flow/load.tcl flow/extract.tcl flow/repair.tcl flow/spares.tcl $(CONSTRAINTS)))
 $(eval $(call stamp,final,$(FLOW_RESULTS)/6_repair.odb flow/config.mk flow/load.tcl flow/final.tcl $(CONSTRAINTS) \
 	scripts/check_floorplan.tcl scripts/layout_picture.py,GDS_FILES))
 

@@ -3,6 +3,7 @@
 exec openroad -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl >@stdout 2>@stderr
 
 source flow/load.tcl
+source flow/spares.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_RESULTS)/6_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -95,6 +96,15 @@ foreach net [$block getNets] {
 }
 puts "Clock leaves upsized after routing: $leaf_upsizes"
 
+# LOAD ON THE ROUTED WIRES
+# The routing stage repairs load with a 20% margin on global-route
+# estimates. In run 027 a reset buffer that served both copies of three
+# bridge registers, 950 um apart, extracted at 320 fF against 300. Load and
+# slew are repaired again here on the routed parasitics.
+if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
+    puts "Load repair on the routed wires stopped: $message"
+}
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # GATE ENABLE DRIVERS
@@ -132,7 +142,7 @@ set_clock_uncertainty -setup 0.5 [get_pins -hierarchical *u_cell/CLK]
 set_clock_uncertainty -setup 0.85 [get_pins {*.u_coef.select_reg*/CLK u_regs.*swap_*/CLK}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-repair_timing -hold -hold_margin 0.03
+spare_hold_repair -hold_margin 0.03
 
 # CLOCK BUFFERS WITH REGISTER LOADS
 # An 8x buffer of the tree that drives register clock pins beside other
@@ -263,8 +273,10 @@ puts $report "Detailed route: $violations violations, $antennas antenna violatio
 # SRAM data input read +0.047 ns at the fast corner on the routed database
 # and -0.001 ns after this stage, its register output net 22 fF lighter once
 # rerouted. The stage's result is extracted as in the final stage, and while
-# a hold slack at either corner is below 0.01 ns, at most twice, the hold
-# repair runs again on those parasitics and its changes are routed. The
+# a hold slack at either corner is below 0.03 ns, at most twice, the hold
+# repair runs again on those parasitics with a margin of 0.05 ns and its
+# changes are routed. Release 1.2 ended at +0.025 ns, and run 027 at +0.017
+# ns with a bound of 0.01 ns. The
 # extracted SPEF is read over placement estimates, as in the late-change
 # repair, since a tree of global routes stops on nets that took an antenna
 # diode (RSZ-0074).
@@ -277,7 +289,7 @@ for {set round 1} {1} {incr round} {
     set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
     puts $report [format "Routed hold WNS %.3f ns (both corners), setup WNS %.3f ns at the slow corner with the repair's margins" \
         $hold [sta::worst_slack -corner slow -max]]
-    if {$hold >= 0.01 || $round > 2} {
+    if {$hold >= 0.03 || $round > 2} {
         break
     }
     remove_fillers
@@ -287,7 +299,7 @@ for {set round 1} {1} {incr round} {
     foreach corner {slow fast} {
         read_spef -corner $corner $results/6_repair.$corner.spef
     }
-    if {[catch {repair_timing -hold -hold_margin 0.03} message]} {
+    if {[catch {spare_hold_repair -hold_margin 0.05} message]} {
         puts $report "Hold round $round stopped: $message"
     }
     route_changes

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/spares.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_RESULTS)/5_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -117,7 +118,7 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+spare_hold_repair -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

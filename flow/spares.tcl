@@ -271,13 +271,9 @@ proc spare_insert {block} {
     }
 
     # The supply connection skips a dont_touch instance, so it runs first.
-    # Flops stay free, because the tree builder stops on a dont_touch sink and
-    # the hold repair cannot buffer the scan output of one.
     global_connect
     foreach inst $made {
-        if {![[$inst getMaster] isSequential]} {
-            set_dont_touch [get_cells [$inst getName]]
-        }
+        set_dont_touch [get_cells [$inst getName]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [string match *_tie*_net [$net getName]]} {
@@ -305,4 +301,32 @@ proc spare_fix {block} {
         incr count
     }
     puts "Spare cells fixed: $count"
+}
+
+# SPARE FLOPS IN REPAIR
+# Every spare is dont_touch, so that no repair resizes or moves it, except
+# where a command must reach the flops. The tree builder stops on a
+# dont_touch sink, and the hold repair must buffer the short scan link
+# between the two flops of a cluster, whose load it cannot reach on a
+# dont_touch flop (RSZ-3009). In run 027 a placement repair sized a free
+# spare flop up and the clock tree stage sized it back, which moved it.
+proc spare_flops_touch {touch} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![spare_is_spare $inst] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {$touch} {
+            set_dont_touch [get_cells [$inst getName]]
+        } else {
+            unset_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+
+# Hold repair with the spare flops free, which only inserts buffers
+proc spare_hold_repair {args} {
+    spare_flops_touch 0
+    set failed [catch {repair_timing -hold {*}$args} message options]
+    spare_flops_touch 1
+    return -options $options $message
 }

@@ -5,7 +5,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-spare_flops_touch 0
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree, so leaves take at most eight
@@ -453,13 +452,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # REPAIR
-spare_flops_touch 1
 # Power recovery downsizes cells off the critical paths, for area. The hold
 # margin is small because the hold buffers, mostly for the 1 ns hold
 # uncertainty of clk_mgmt, fill what is left of the utilization budget.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -recover_power 100 -verbose
-spare_hold_repair -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+spare_restore $block
 
 # DETAILED PLACEMENT
 detailed_placement

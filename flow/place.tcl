@@ -86,6 +86,7 @@ if {!$sram_input_buffers} {
 estimate_parasitics -placement
 buffer_ports
 repair_design
+spare_restore $block
 
 # DETAILED PLACEMENT
 detailed_placement

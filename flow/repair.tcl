@@ -142,7 +142,7 @@ set_clock_uncertainty -setup 0.5 [get_pins -hierarchical *u_cell/CLK]
 set_clock_uncertainty -setup 0.85 [get_pins {*.u_coef.select_reg*/CLK u_regs.*swap_*/CLK}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-spare_hold_repair -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03
 
 # CLOCK BUFFERS WITH REGISTER LOADS
 # An 8x buffer of the tree that drives register clock pins beside other
@@ -182,6 +182,7 @@ puts "Clock buffers with register loads upsized to 16x: [llength $strong_buffers
 # below.
 proc route_changes {} {
     global block cells_before pins_before reports touched
+    spare_restore $block
     # LEGALIZATION
     # Only new and resized cells may move. The others are locked for the
     # detailed placer and placed again afterwards.
@@ -299,7 +300,7 @@ for {set round 1} {1} {incr round} {
     foreach corner {slow fast} {
         read_spef -corner $corner $results/6_repair.$corner.spef
     }
-    if {[catch {spare_hold_repair -hold_margin 0.05} message]} {
+    if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
         puts $report "Hold round $round stopped: $message"
     }
     route_changes

@@ -112,13 +112,15 @@ report_global_route "first pass" $congestion $report_file
 # passed here and loaded its flop with 313.5 fF against 300 once extracted,
 # and with the 10% margin a buffer of run 019 with 12 diodes drove 311.8 fF.
 repair_design -slew_margin 10 -cap_margin 20
+spare_restore $block
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-spare_hold_repair -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1
+spare_restore $block
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

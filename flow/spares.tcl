@@ -271,9 +271,12 @@ proc spare_insert {block} {
     }
 
     # The supply connection skips a dont_touch instance, so it runs first.
+    # The flops stay free (spare_restore below).
     global_connect
     foreach inst $made {
-        set_dont_touch [get_cells [$inst getName]]
+        if {![[$inst getMaster] isSequential]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [string match *_tie*_net [$net getName]]} {
@@ -303,30 +306,40 @@ proc spare_fix {block} {
     puts "Spare cells fixed: $count"
 }
 
-# SPARE FLOPS IN REPAIR
-# Every spare is dont_touch, so that no repair resizes or moves it, except
-# where a command must reach the flops. The tree builder stops on a
-# dont_touch sink, and the hold repair must buffer the short scan link
-# between the two flops of a cluster, whose load it cannot reach on a
-# dont_touch flop (RSZ-3009). In run 027 a placement repair sized a free
-# spare flop up and the clock tree stage sized it back, which moved it.
-proc spare_flops_touch {touch} {
-    foreach inst [[ord::get_db_block] getInsts] {
+# SPARE FLOPS AFTER REPAIR
+# The spare flops cannot be dont_touch, because every net that reaches them
+# (clock, scan enable, chain) must stay open to the tree builder and to
+# buffering, which skips the pins of a dont_touch instance and then fails
+# (RSZ-3006, RSZ-3009). A repair may therefore size one up, as the
+# placement repair did to a grid spare on a long chain link in run 027.
+# After each repair every spare flop gets its cluster's master, place and
+# FIRM status back, before any legalization.
+proc spare_restore {block} {
+    set db [ord::get_db]
+    set master [dict get $::spare_cluster flop0]
+    set restored 0
+    foreach inst [$block getInsts] {
         if {![spare_is_spare $inst] || ![[$inst getMaster] isSequential]} {
             continue
         }
-        if {$touch} {
-            set_dont_touch [get_cells [$inst getName]]
-        } else {
-            unset_dont_touch [get_cells [$inst getName]]
+        set changed 0
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+            set changed 1
         }
+        set x [odb::dbIntProperty_find $inst spare_x]
+        if {$x ne "NULL"} {
+            set y [odb::dbIntProperty_find $inst spare_y]
+            if {[$inst getLocation] ne [list [$x getValue] [$y getValue]]} {
+                $inst setLocation [$x getValue] [$y getValue]
+                set changed 1
+            }
+            if {[$inst getPlacementStatus] ne "FIRM"} {
+                $inst setPlacementStatus FIRM
+                set changed 1
+            }
+        }
+        incr restored $changed
     }
-}
-
-# Hold repair with the spare flops free, which only inserts buffers
-proc spare_hold_repair {args} {
-    spare_flops_touch 0
-    set failed [catch {repair_timing -hold {*}$args} message options]
-    spare_flops_touch 1
-    return -options $options $message
+    puts "Spare flops restored: $restored"
 }

@@ -1,3 +1,4 @@
+source flow/spares.tcl
 # The ECO's layout steps, once the start database is loaded and its flow
 # SPEF read. The patch is placed and routed first. Its timing is then
 # repaired on parasitics extracted from that route, as in the flow's repair
@@ -91,6 +92,7 @@ proc cell_changes {block cells_before} {
 # plain fill only, as in the routing stage.
 proc route_changes {block before report reports} {
     lassign $before cells_before pins_before
+    spare_restore $block
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

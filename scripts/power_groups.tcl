@@ -187,18 +187,29 @@ proc add {section key values} {
     dict set sums $section $key $sum
 }
 
-set groups {flops "clock tree buffers" "clock gates" "hold and delay buffers" "logic and data buffers" SRAMs \
-    filler decap tap antenna}
+set groups {flops "spare flops" "clock tree buffers" "clock gates" "hold and delay buffers" "logic and data buffers" \
+    "spare logic and ties" SRAMs filler decap tap antenna}
 foreach group $groups {
     dict set sums group $group {0 0.0 0.0 0.0 0.0}
 }
-set powered [dict create]
+
+# Columns that may be non-zero in each group of cells without a function.
+# The kit's Liberty gives decap leakage (the tunnelling current of its gate
+# oxide, 395.59 pW for sg13g2_decap_4 at typical), and the antenna diode a
+# leakage and a passive pin power that the timer sums to a few pW either way.
+set passive {filler {} tap {} decap leakage antenna {internal leakage}}
+set powered {}
+set decap_cells [dict create]
 set clock_buffers {}
 dict for {name inst} $instances {
     set master [$inst getMaster]
     set cell [$master getName]
     set values [lrange [dict get $rows $name] 1 end]
-    if {[$master isBlock]} {
+    set spare [odb::dbStringProperty_find $inst spare_region]
+    if {$spare ne "NULL"} {
+        set group [expr {[$master isSequential] ? "spare flops" : "spare logic and ties"}]
+        add region [$spare getValue] $values
+    } elseif {[$master isBlock]} {
         set group SRAMs
     } elseif {[$master findMTerm GCLK] ne "NULL"} {
         set group "clock gates"
@@ -223,6 +234,7 @@ dict for {name inst} $instances {
         set group "hold and delay buffers"
     } elseif {[string match *decap* $cell]} {
         set group decap
+        dict incr decap_cells $cell
     } elseif {[$master getType] eq "CORE_SPACER"} {
         set group filler
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -233,8 +245,44 @@ dict for {name inst} $instances {
         set group "logic and data buffers"
     }
     add group $group $values
-    if {$group in {filler decap tap antenna} && [lindex $values 3] != 0} {
-        dict lappend powered $group $name
+    if {[dict exists $passive $group]} {
+        foreach column {internal switching leakage} value [lrange $values 0 2] {
+            if {$column ni [dict get $passive $group] && $value != 0} {
+                lappend powered "$name ${column}_w $value"
+            }
+        }
+    }
+}
+if {[llength $powered]} {
+    failure passive "filler, tap, decap or antenna cells with power in a column that must be zero: [first $powered]"
+}
+
+# DECAP
+set capacitance_file flow/decap_capacitance.tcl
+if {[info exists ::env(DECAP_CAPACITANCE)]} {
+    set capacitance_file $::env(DECAP_CAPACITANCE)
+}
+set decap_farads 0.0
+if {[file isfile $capacitance_file]} {
+    source $capacitance_file
+}
+if {![info exists ::decap_capacitance]} {
+    failure decap-capacitance "$capacitance_file is missing or sets no ::decap_capacitance"
+} else {
+    set missing {}
+    dict for {cell count} $decap_cells {
+        set farads {}
+        if {[dict exists $::decap_capacitance $cell]} {
+            set farads [dict get $::decap_capacitance $cell]
+        }
+        if {![string is double -strict $farads] || $farads <= 0} {
+            lappend missing $cell
+            continue
+        }
+        set decap_farads [expr {$decap_farads + $count * $farads}]
+    }
+    if {[llength $missing]} {
+        failure decap-capacitance "decap masters without a capacitance in $capacitance_file: [first $missing]"
     }
 }
 
@@ -331,12 +379,22 @@ proc section {title section keys} {
 puts $out "Power by group, [dict size $rows] rows of $path"
 section GROUPS group $groups
 puts $out [format $row_format total [dict size $rows] [mw $internal] [mw $switching] [mw $total]]
-dict for {group names} $powered {
-    puts $out [format "%s cells with power: %s, %.3f nW in all" $group [first $names] \
-        [expr {[lindex [dict get $sums group $group] 4] * 1e9}]]
+puts $out [format "Filler and tap cells draw no power, decap only leakage (%.3f nW), antenna diodes only leakage\
+    and pin power (%.3f nW)." [expr {[lindex [dict get $sums group decap] 4] * 1e9}] \
+    [expr {[lindex [dict get $sums group antenna] 4] * 1e9}]]
+
+puts $out ""
+puts $out "DECAP"
+puts $out [format "%-34s %7s %12s" "" cells "pF"]
+foreach cell [lsort [dict keys $decap_cells]] {
+    set count [dict get $decap_cells $cell]
+    puts $out [format "%-34s %7d %12.3f" $cell $count [expr {$count * [dict get $::decap_capacitance $cell] * 1e12}]]
 }
-if {![dict size $powered]} {
-    puts $out "No filler, decap, tap or antenna cell has power."
+puts $out [format "%-34s %7d %12.3f" total [lindex [dict get $sums group decap] 0] [expr {$decap_farads * 1e12}]]
+puts $out "Capacitance of each master from $capacitance_file."
+
+if {[dict exists $sums region]} {
+    section "SPARES BY REGION" region [lsort [dict keys [dict get $sums region]]]
 }
 
 section "FLOPS BY UNIT" unit [lsort -command {apply {{a b} {

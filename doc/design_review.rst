@@ -304,3 +304,71 @@ power report as the only measured input.
        update engines and the register file a full leaf hands a sink to a
        sibling, or is split under a parent with room.
      - clock leaves by region in the power report, run 020 (none full)
+
+Spare cells and metal-only change cases (M1 to M5)
+--------------------------------------------------
+
+Release 1.3 adds spare cells and decap to the base and a third late change
+made in metal and via layers only. The plan for it was reviewed in the same
+way, with the requirements, the plan, the locked limits and the sign-off
+tool's notes on frozen checks and ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - M1
+     - A cluster tied 28 pins to one ``tielo`` and one ``tiehi``, so each
+       tie net drove 14 or more pins against the kit's fanout limit of 8.
+       The flow's tie repair runs before the spares exist, so about 40 nets
+       would fail the electrical check.
+     - serious
+     - One tie cell for every eight tied pins, four low and one high in a
+       cluster.
+     - sign-off's electrical check on each configuration, and the tie
+       loads of the spare report, run 027
+   * - M2
+     - The supply connection skips a ``dont_touch`` instance, and the next
+       one runs after legalization, so 14 of 16 cells of each cluster would
+       have no supply.
+     - serious
+     - The spares are connected to the supplies before any is marked
+       ``dont_touch``.
+     - sign-off's grid and LVS checks on each configuration, and the supply
+       check of the spare report, run 027
+   * - M3
+     - In revision 2 the update engine class keeps +0.119 ns. A count
+       incremented in the cycle of the skip, with a carry gate, an XOR and a
+       clear gate behind ``guard_skip``, adds about 0.8 ns at the slow
+       corner.
+     - serious
+     - The skip reaches each count bit through one ``mux2``, whose data
+       inputs come from registers only. The register file clusters carry 8
+       ``mux2``.
+     - worst setup path of the guard flag and count class in revisions 2
+       and 3, run 027, and the revision 3 testbench case with a skip and a
+       clearing write in the same cycle
+   * - M4
+     - The kit's decap masters are spacer cells, and every fill removal
+       deletes the unlocked ones and puts back plain fill. Revision 2, where
+       revision 3 starts, would hold no decap, and decap placed again beside
+       wires breaks M1.b.
+     - moderate
+     - Decap is placed once before detailed routing and set LOCKED, away
+       from the late-change registers.
+     - decap count and capacitance on each final database, and sign-off's
+       DRC, run 027
+   * - M5
+     - Every spare flop was a ``clk_smp`` sink, yet the packet engine runs
+       on ``clk_mgmt``. Using one there would move a sink between trees and
+       put a ``clk_mgmt`` flop into a ``clk_smp`` chain.
+     - moderate
+     - The packet engine region holds 4 ``clk_mgmt`` spare flops, sinks of
+       that tree on its chain.
+     - spare report by region and clock, and the scan shift through every
+       chain, run 027

@@ -498,6 +498,74 @@ database at the slow corner, are a ``clk_smp`` register latency spread of
 at most 0.40 ns and every gated group's mean within 0.15 ns of the mean of
 the main tree. Clock pin slew is held to 150 ps at the typical corner.
 
+Spare cells and decap
+---------------------
+
+The base layers carry spare cells, so that a change after the base masks
+are made can be done in metal and via layers alone. Spares come in clusters
+of 21 cells and 287 um2:
+
+=================================== ======= ===================================
+Cell                                Count   Connection in the base
+=================================== ======= ===================================
+``sg13g2_sdfrbpq_1`` (scan flop)    2       clock tree sink, scan chain,
+                                            ``D`` tied low, ``RESET_B`` tied
+                                            high
+``sg13g2_nand2_1``                  2       inputs tied low
+``sg13g2_nor2_1``                   2       inputs tied low
+``sg13g2_inv_2``                    2       input tied low
+``sg13g2_a21oi_1``                  1       inputs tied low
+``sg13g2_o21ai_1``                  1       inputs tied low
+``sg13g2_mux2_1``                   1       inputs tied low
+``sg13g2_xor2_1``                   1       inputs tied low
+``sg13g2_xnor2_1``                  1       inputs tied low
+``sg13g2_buf_4``                    1       input tied low
+``sg13g2_tielo``, ``sg13g2_tiehi``  4, 1    at most eight pins each
+=================================== ======= ===================================
+
+A tie cell drives at most eight pins, because the kit's fanout limit of 8
+holds on tie nets too and the flow's tie repair runs before the spares
+exist. The clusters near the registers that a late change is likely to
+touch come first:
+
+=================== ================================== ======== ================================
+Region              Registers                          Clusters Plan
+=================== ================================== ======== ================================
+register file       ``STATUS`` flags of both           8        12 ``clk_smp`` flops and 8
+                    directions                                  ``mux2`` within 150 um
+update engine       ``u_update``, per direction        3        6 flops within 150 um
+subtract stage      ``u_sub``, per direction           3        6 flops within 150 um
+packet engine       ``u_packet``                       2        4 ``clk_mgmt`` flops
+=================== ================================== ======== ================================
+
+Each region's clusters stand on a ring round the centre of its registers.
+The rest of the budget of 12,000 um2 goes on a grid over the standard-cell
+area, with a pitch of 250 um that widens in 10 um steps until the budget
+holds. The spare flops of the packet engine region are ``clk_mgmt`` sinks
+on that clock's chain, so that a change there moves no sink between trees.
+All other spare flops are ``clk_smp`` sinks.
+
+The spares are made after global placement and before the scan chains are
+stitched. Every spare is connected to the supplies before the logic cells
+and the tie nets are marked ``dont_touch``, because the supply connection
+skips a ``dont_touch`` instance. The flops are left free, since the tree
+builder stops on a ``dont_touch`` sink and the hold repair cannot buffer a
+``dont_touch`` flop's scan output. Once legalized, every spare is set FIRM,
+and its place and master are stored on the instance, so that no later
+legalization, ECO or repair moves it and the spare report can tell if one
+changed.
+
+Decap is placed once, just before the routing stage's detailed route, and
+set LOCKED. The kit's decap masters are spacer cells, which every later
+fill removal would otherwise delete, and decap placed again beside routed
+wires breaks rule M1.b. Only the 8-site decap stays, and only within 15 um
+of a clock buffer or an FIR product register, which switch every cycle. No
+decap stands within 30 um of the registers of the subtract stages, the
+update engines, the direction registers and the capture saturation counts,
+so the late changes keep their room, and the small gaps everywhere stay
+free for the repair stage's hold buffers. Decap does not count towards
+utilization.
+
 Floorplan
 ---------
 

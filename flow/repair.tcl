@@ -101,8 +101,16 @@ puts "Clock leaves upsized after routing: $leaf_upsizes"
 # estimates. In run 027 a reset buffer that served both copies of three
 # bridge registers, 950 um apart, extracted at 320 fF against 300. Load and
 # slew are repaired again here on the routed parasitics.
+# The nets that this makes have no extracted parasitics, and the timer took
+# them as bare pins: in run 028 a new 1x buffer in the scan enable tree
+# drove 0.18 pF once routed, 0.69 ns over the tree's bound. They are
+# estimated from placement, under the extracted figures of the rest.
 if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
     puts "Load repair on the routed wires stopped: $message"
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_route.$corner.spef
 }
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -251,6 +251,62 @@ simulation, and equal those of the base. The base has 85 flops more than in
 release 1.0, because the floorplan stage copies the registers that serve
 both cancellers.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 40 clusters of spare cells, 760 cells and 11,467 um2
+in all, for changes made after the base masks in metal and via layers
+only. A cluster holds 2 scan flops, 2 ``nand2``, 2 ``nor2``, 2 ``inv_2``,
+an ``a21oi``, an ``o21ai``, a ``mux2``, an ``xor2``, an ``xnor2``, a
+``buf_4`` and 5 tie cells. Every spare is FIRM and carries its region as an
+instance property (``spare_region``). Names follow
+``spare_REGION_INDEX_CELL``.
+
+============= ======== ============ ================== =============================
+Region        Clusters Flop clock   Centre (um)        Registers served
+============= ======== ============ ================== =============================
+``regs``      8        ``clk_smp``  920, 586           ``STATUS`` flags, both
+                                                       directions
+``dn_update`` 3        ``clk_smp``  318, 879           ``u_dn.u_update``
+``up_update`` 3        ``clk_smp``  1,588, 420         ``u_up.u_update``
+``dn_sub``    3        ``clk_smp``  184, 618           ``u_dn.u_sub``
+``up_sub``    3        ``clk_smp``  1,610, 699         ``u_up.u_sub``
+``packet``    2        ``clk_mgmt`` 766, 435           ``u_packet``
+``grid``      18       ``clk_smp``  260 um pitch       the rest of the standard-cell
+                                                       area
+============= ======== ============ ================== =============================
+
+Each region's clusters lie within 63 um of the centre of its registers.
+The spare flops are sinks of their clock's tree, on leaves of the main tree,
+with ``D`` tied low and ``RESET_B`` tied high, and they sit in the scan
+chains like any other flop: 76 ``clk_smp`` spares in chains 0 to 6 and the
+4 ``clk_mgmt`` spares in chain 7. Using a spare flop therefore changes
+neither the tree nor the chains. The picture of revision 3 in ``runs/``
+marks every cluster.
+
+A metal-only change is made as the project made revision 3:
+
+1. The changed RTL is synthesized twice, once as usual for equivalence, and
+   once with only the spare masters allowed, for the patch.
+2. The patch generator compares the start database's netlist with the
+   second netlist, and maps every new flop and gate onto the nearest free
+   spare of its master, with constants taken from spare tie nets that have
+   room under eight pins.
+3. The ECO script on the routed database of the previous revision opens an
+   incremental global route, moves spare input pins from their tie nets to
+   design nets, connects spare outputs, removes the wires of every touched
+   net, and routes them. Antenna violations are fixed by layer jumpers
+   only. No instance is added, removed, resized or moved, and fill and
+   decap stay as they are.
+4. Sign-off's frozen check compares the result with the start database
+   (``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline``),
+   equivalence is proved against the resynthesized RTL, and the spare report
+   lists the spares that the change used.
+
+Decap (``sg13g2_decap_8``) fills gaps beside the clock buffers and the FIR
+product registers and is LOCKED. It counts towards neither utilization nor
+the spare budget.
+
 Hand-off views
 --------------
 

@@ -26,7 +26,7 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 	grep -q "^FAIL  macros" $(CI_OUT)/rotated.log
 
 # SIGN-OFF
-# make signoff builds the base and both revisions to GDS and judges each
+# make signoff builds the base and the three revisions to GDS and judges each
 # final database with the whole sign-off run and the project's own checks:
 # the scan shift through every chain, the four-state reset check, the
 # floorplan check, the SRAM input report, the worst paths of each mode, the
@@ -39,7 +39,7 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS ?= base rev1 rev2
+SIGNOFF_DESIGNS ?= base rev1 rev2 rev3
 
 .PHONY: signoff power-sources
 
@@ -84,8 +84,10 @@ antenna-bad-test: $(ANTENNA_OUT)/strict.drc tests/antenna_bad_gds.py
 
 # POWER TABLE CHECK
 # Copies of the base run's power table with the first flop's row deleted,
-# and with one power figure replaced by text. The grouping must fail on
-# each. POWER_BAD_TABLE and POWER_BAD_DATABASE can name another run's pair.
+# and with one power figure replaced by text, and a copy of the decap
+# capacitance table without sg13g2_decap_8, the master that the routing
+# stage keeps. The grouping must fail on each. POWER_BAD_TABLE and
+# POWER_BAD_DATABASE can name another run's pair.
 POWER_BAD = $(SIGNOFF_OUT)/power_bad
 POWER_BAD_TABLE ?= $(SIGNOFF_OUT)/base/power/instances.tsv
 POWER_BAD_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
@@ -94,7 +96,7 @@ POWER_BAD_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 # The base run writes the table, so asking for it runs that first
 $(SIGNOFF_OUT)/base/power/instances.tsv: signoff-exec-base ;
 
-power-bad-test: $(POWER_BAD_TABLE) $(POWER_BAD_DATABASE)
+power-bad-test: $(POWER_BAD_TABLE) $(POWER_BAD_DATABASE) flow/decap_capacitance.tcl
 	@mkdir -p $(POWER_BAD)
 	awk -F '\t' '!deleted && $$2 ~ /^sg13g2_sdfrbpq/ {deleted = 1; next} {print}' $(POWER_BAD_TABLE) \
 		> $(POWER_BAD)/deleted.tsv
@@ -105,7 +107,46 @@ power-bad-test: $(POWER_BAD_TABLE) $(POWER_BAD_DATABASE)
 	! DATABASE=$(POWER_BAD_DATABASE) POWER_TABLE=$(POWER_BAD)/text.tsv REPORT=$(POWER_BAD)/text.txt \
 		$(OPENROAD) scripts/power_groups.tcl > $(POWER_BAD)/text.log 2>&1
 	grep -q "^FAIL  table  *lines that do not parse: 1 (line 3, leakage_w 'unknown' is not a number)" $(POWER_BAD)/text.log
-	grep -h "^FAIL" $(POWER_BAD)/deleted.log $(POWER_BAD)/text.log
+	sed 's/ sg13g2_decap_8 [^ ]*\]/]/' flow/decap_capacitance.tcl > $(POWER_BAD)/capacitance.tcl
+	! DATABASE=$(POWER_BAD_DATABASE) POWER_TABLE=$(POWER_BAD_TABLE) DECAP_CAPACITANCE=$(POWER_BAD)/capacitance.tcl \
+		REPORT=$(POWER_BAD)/capacitance.txt $(OPENROAD) scripts/power_groups.tcl > $(POWER_BAD)/capacitance.log 2>&1
+	grep -q "^FAIL  decap-capacitance  *decap masters without a capacitance in $(POWER_BAD)/capacitance.tcl: 1 (sg13g2_decap_8)" \
+		$(POWER_BAD)/capacitance.log
+	grep -h "^FAIL" $(POWER_BAD)/deleted.log $(POWER_BAD)/text.log $(POWER_BAD)/capacitance.log
+
+# SPARE REPORT
+# Copies of a final database with one spare moved, one resized, one supply
+# pin opened, a ninth pin on one tie net and one register file cluster
+# deleted. The report must fail on each with the matching line.
+# SPARE_BAD_DATABASE can name another final database.
+SPARE_BAD = $(SIGNOFF_OUT)/spare_bad
+SPARE_BAD_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+.PHONY: spare-report-bad-test
+
+spare-report-bad-test: $(SPARE_BAD_DATABASE) scripts/spare_report.tcl
+	@mkdir -p $(SPARE_BAD)
+	for test in move_spare resize_spare unpower_spare overload_spare_tie delete_spare_cluster; do \
+	  SPARE_BAD_ODB=$(SPARE_BAD)/$$test.odb $(OPENROAD) -db $(SPARE_BAD_DATABASE) tests/$$test.tcl \
+	    > $(SPARE_BAD)/$$test.break.log 2>&1 || exit 1; \
+	  ! DATABASE=$(SPARE_BAD)/$$test.odb REPORT=$(SPARE_BAD)/$$test.txt $(OPENROAD) scripts/spare_report.tcl \
+	    > $(SPARE_BAD)/$$test.log 2>&1 || exit 1; \
+	done
+	grep -q "^FAIL  spare-places  *spares moved: [0-9]* (spare_regs_0_nand0 from" $(SPARE_BAD)/move_spare.log
+	grep -q "^FAIL  spare-masters  *spares with another master: [0-9]* (spare_regs_0_nand0 sg13g2_nand2_1 to sg13g2_nand2_2" \
+		$(SPARE_BAD)/resize_spare.log
+	grep -q "^FAIL  spare-supplies  *supply pins off VDD or VSS: [0-9]* (spare_regs_0_flop0/VDD on no net" \
+		$(SPARE_BAD)/unpower_spare.log
+	grep -q "^FAIL  spare-ties  *tie nets over 8 pins: [0-9]* (spare_regs_0_tie0_net 9 pins" $(SPARE_BAD)/overload_spare_tie.log
+	grep -q "^FAIL  spare-plan  *regions under the plan: regs 133 of 152, missing 19 (spare_regs_7_flop0;" \
+		$(SPARE_BAD)/delete_spare_cluster.log
+	grep -h "^FAIL  spare-" $(SPARE_BAD)/*.log
+
+# Databases that each design's revisions started from, oldest first, so
+# that the spare report can tell which spares each revision used
+SPARE_HISTORY_base =
+SPARE_HISTORY_rev1 = $(BASE_RESULTS)/6_final.odb
+SPARE_HISTORY_rev2 = $(BASE_RESULTS)/6_final.odb $(REV_WORK)/rev1/6_final.odb
+SPARE_HISTORY_rev3 = $(BASE_RESULTS)/6_final.odb $(REV_WORK)/rev1/6_final.odb $(REV_WORK)/rev2/6_final.odb
 
 # One design: its results folder and configuration
 # The sign-off run writes the parasitics that the SRAM input report and the
@@ -114,8 +155,8 @@ power-bad-test: $(POWER_BAD_TABLE) $(POWER_BAD_DATABASE)
 # designs and their checks run side by side.
 define signoff_design
 .PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) \
-	power-$(1)
-signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) power-$(1)
+	power-$(1) spares-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) power-$(1) spares-$(1)
 
 signoff-exec-$(1): $(2)/6_final.odb
 	@mkdir -p $(SIGNOFF_OUT)
@@ -153,9 +194,23 @@ power-$(1): $(2)/6_final.odb signoff-exec-$(1)
 		REPORT=$(SIGNOFF_OUT)/$(1)_power.txt $(OPENROAD) scripts/power_groups.tcl
 	cat $(SIGNOFF_OUT)/$(1)_power.txt
 
+# Spares by region with their places, masters, supplies, clocks and ties,
+# the spares in use, and the decap with its capacitance
+spares-$(1): $(2)/6_final.odb $$(SPARE_HISTORY_$(1))
+	@mkdir -p $(SIGNOFF_OUT)
+	DATABASE=$(2)/6_final.odb START_DATABASE="$$(SPARE_HISTORY_$(1))" REPORT=$(SIGNOFF_OUT)/$(1)_spares.txt \
+		$(OPENROAD) scripts/spare_report.tcl
+
 # The strict antenna deck on the design's GDS
 antenna-$(1): $(2)/6_final.gds $(ANTENNA_OUT)/strict.drc
 	$(call antenna_strict,$(1),$(2)/6_final.gds,$(DESIGN_NAME))
+
+# Worst setup path of each class, with the sign-off run's parasitics
+classes-$(1): $(2)/6_final.odb signoff-exec-$(1)
+	DATABASE=$(2)/6_final.odb SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef \
+		LIBRARIES="$(SLOW_LIB_FILES)" REPORT=$(SIGNOFF_OUT)/$(1)_classes.txt \
+		$(OPENROAD) scripts/path_classes.tcl
+	cat $(SIGNOFF_OUT)/$(1)_classes.txt
 
 # Worst paths of each mode, setup at the slow corner and hold at the fast
 paths-$(1): $(2)/6_final.odb signoff-exec-$(1)
@@ -173,9 +228,36 @@ endef
 $(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
 $(eval $(call signoff_design,rev1,$(REV_WORK)/rev1,signoff/echo_canceller_rev1.toml))
 $(eval $(call signoff_design,rev2,$(REV_WORK)/rev2,signoff/echo_canceller_rev2.toml))
+$(eval $(call signoff_design,rev3,$(REV_WORK)/rev3,signoff/echo_canceller_rev3.toml))
 signoff-exec-base: power-sources
-signoff-base: antenna-bad-test power-bad-test
+signoff-base: antenna-bad-test power-bad-test spare-report-bad-test
 signoff-exec-rev1: $(REV_WORK)/rev1/design.json
 signoff-exec-rev2: $(REV_WORK)/rev2/design.json
+signoff-exec-rev3: $(REV_WORK)/rev3/design.json
 signoff-rev1: check-macros-rev1 check-macros-test
 signoff-rev2: check-macros-rev2
+signoff-rev3: check-macros-rev3
+
+# DECAP CAPACITANCE
+# The committed table must match a fresh simulation of the kit's decap cells
+.PHONY: decap-capacitance
+
+decap-capacitance:
+	git ls-files --error-unmatch flow/decap_capacitance.tcl > /dev/null
+	python3 scripts/decap_capacitance.py flow/decap_capacitance.tcl
+	git diff --exit-code flow/decap_capacitance.tcl
+
+signoff-base: decap-capacitance
+
+# LAYOUT PICTURE WITH SPARES
+# A design's routed layout with every spare cluster outlined
+.PHONY: $(addprefix picture-,$(SIGNOFF_DESIGNS))
+picture-base: DATABASE_DIR = $(FLOW_RESULTS)
+$(addprefix picture-,rev1 rev2 rev3): picture-%: DATABASE_DIR = $(REV_WORK)/$*
+$(addprefix picture-,$(SIGNOFF_DESIGNS)): picture-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	BOXES=$(SIGNOFF_OUT)/$*_spare_boxes.txt $(OPENROAD) -db $(DATABASE_DIR)/6_final.odb scripts/spare_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(DATABASE_DIR)/6_final.def -rd png=$(SIGNOFF_OUT)/$*_layout.png \
+		-rd width=640 -rd marks=$(SIGNOFF_OUT)/$*_spare_boxes.txt
+signoff-base: picture-base
+signoff-rev3: picture-rev3

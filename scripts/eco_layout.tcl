@@ -237,6 +237,12 @@ for {set round 1} {$round <= 3 && [needs_repair $worst]} {incr round} {
     foreach corner {slow fast} {
         read_spef -corner $corner $results/6_patch.$corner.spef
     }
+    # Sizing goes first and alone, because rebuffering on a patch net whose
+    # global route is incomplete stops the repair (RSZ-0074). In run 029
+    # that stop left revision 1 at -0.205 ns after three rounds.
+    if {[catch {repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning} message]} {
+        note $report "Repair round $round stopped in setup sizing: $message"
+    }
     if {[catch {repair_timing -setup -setup_margin $margin} message]} {
         note $report "Repair round $round stopped in setup repair: $message"
     }

@@ -155,8 +155,9 @@ SPARE_HISTORY_rev3 = $(BASE_RESULTS)/6_final.odb $(REV_WORK)/rev1/6_final.odb $(
 # designs and their checks run side by side.
 define signoff_design
 .PHONY: signoff-$(1) signoff-run-$(1) signoff-exec-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) \
-	power-$(1) spares-$(1)
-signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) power-$(1) spares-$(1)
+	power-$(1) spares-$(1) classes-$(1) picture-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-pins-$(1) paths-$(1) antenna-$(1) skew-$(1) power-$(1) spares-$(1) \
+	classes-$(1) picture-$(1)
 
 signoff-exec-$(1): $(2)/6_final.odb
 	@mkdir -p $(SIGNOFF_OUT)
@@ -205,6 +206,13 @@ spares-$(1): $(2)/6_final.odb $$(SPARE_HISTORY_$(1))
 antenna-$(1): $(2)/6_final.gds $(ANTENNA_OUT)/strict.drc
 	$(call antenna_strict,$(1),$(2)/6_final.gds,$(DESIGN_NAME))
 
+# The routed layout with every spare cluster outlined
+picture-$(1): $(2)/6_final.odb $(2)/6_final.def
+	@mkdir -p $(SIGNOFF_OUT)
+	BOXES=$(SIGNOFF_OUT)/$(1)_spare_boxes.txt $(OPENROAD) -db $(2)/6_final.odb scripts/spare_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(2)/6_final.def -rd png=$(SIGNOFF_OUT)/$(1)_layout.png \
+		-rd width=640 -rd marks=$(SIGNOFF_OUT)/$(1)_spare_boxes.txt
+
 # Worst setup path of each class, with the sign-off run's parasitics
 classes-$(1): $(2)/6_final.odb signoff-exec-$(1)
 	DATABASE=$(2)/6_final.odb SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef \
@@ -249,15 +257,3 @@ decap-capacitance:
 
 signoff-base: decap-capacitance
 
-# LAYOUT PICTURE WITH SPARES
-# A design's routed layout with every spare cluster outlined
-.PHONY: $(addprefix picture-,$(SIGNOFF_DESIGNS))
-picture-base: DATABASE_DIR = $(FLOW_RESULTS)
-$(addprefix picture-,rev1 rev2 rev3): picture-%: DATABASE_DIR = $(REV_WORK)/$*
-$(addprefix picture-,$(SIGNOFF_DESIGNS)): picture-%:
-	@mkdir -p $(SIGNOFF_OUT)
-	BOXES=$(SIGNOFF_OUT)/$*_spare_boxes.txt $(OPENROAD) -db $(DATABASE_DIR)/6_final.odb scripts/spare_boxes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=$(DATABASE_DIR)/6_final.def -rd png=$(SIGNOFF_OUT)/$*_layout.png \
-		-rd width=640 -rd marks=$(SIGNOFF_OUT)/$*_spare_boxes.txt
-signoff-base: picture-base
-signoff-rev3: picture-rev3

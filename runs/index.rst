@@ -45,6 +45,17 @@ Run Commit          TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC 
 026 76781a0         6       final +0.055       0         +0.025     0       0            651,110  `026-release-1.2.rst`_
 026 76781a0         6       rev1  +0.056       0         +0.024     0       0            651,330  `026-release-1.2.rst`_
 026 76781a0         6       rev2  +0.028       0         +0.023     0       0            652,060  `026-release-1.2.rst`_
+027 d0b722a         6       final +0.075       0         +0.017     0       0            663,285  `027-spares-decap.rst`_
+027 d0b722a         6       rev1  +0.018       0         +0.017     0       0            \-       `027-spares-decap.rst`_
+028 8aecc46\*\*\*\* 6       final -0.685       -189.0    +0.046     0       0 (router)   \-       `028-spare-restore.rst`_
+029 215f766         6       final +0.183       0         +0.032     0       0            663,452  `029-rebuild-revisions.rst`_
+029 e4d89e2         6       rev1  +0.081       0         +0.031     0       0 (router)   \-       `029-rebuild-revisions.rst`_
+029 e4d89e2         6       rev2  +0.083       0         +0.032     0       0 (router)   \-       `029-rebuild-revisions.rst`_
+029 e4d89e2         6       rev3  -0.345       -0.3      +0.031     0       0 (router)   664,410  `029-rebuild-revisions.rst`_
+030 e4d89e2         6       final +0.183       0         +0.032     0       0            663,452  `030-release-1.3.rst`_
+030 e4d89e2         6       rev1  +0.151       0         +0.031     0       0            663,660  `030-release-1.3.rst`_
+030 e4d89e2         6       rev2  +0.151       0         +0.032     0       0            664,410  `030-release-1.3.rst`_
+030 e4d89e2         6       rev3  -0.345       -0.3      \-         0       \-           664,410  `030-release-1.3.rst`_
 === =============== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -73,6 +84,10 @@ Run Commit          TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC 
 .. _024-gate-own-buffers-trial.rst: 024-gate-own-buffers-trial.rst
 .. _025-release-1.2-attempt-2.rst: 025-release-1.2-attempt-2.rst
 .. _026-release-1.2.rst: 026-release-1.2.rst
+.. _027-spares-decap.rst: 027-spares-decap.rst
+.. _028-spare-restore.rst: 028-spare-restore.rst
+.. _029-rebuild-revisions.rst: 029-rebuild-revisions.rst
+.. _030-release-1.3.rst: 030-release-1.3.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as
@@ -99,3 +114,8 @@ Run 023 is a trial on run 020's routed database that gave no figures. Run
 a step that gives each late gate a clock buffer of its own, judged by
 sign-off's clocks, slack, electrical and power checks. Run 025's areas are
 sign-off's cell area, antenna diodes included.
+
+\*\*\*\* Run 028's WNS is the flow's own bound on the scan enable tree,
+which sign-off's modes do not time. Runs 027 to 030 carry the spare cells
+and decap. Their revision rows from run 029 are the ECO's own report where
+no area is given; run 030's rows are sign-off's.

@@ -5,11 +5,12 @@ Echo canceller integration notes
 macro. It holds the two cancellers, the packet engine and eight SRAMs, has
 its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
-The clock insertion delay and the power come from run 026 (commit 76781a0,
-release 1.2). Every other measured figure below comes from run 017 (commit
+The clock insertion delay, the power, the chain lengths and the spare map
+come from run 030 (commit e4d89e2, release 1.3). Every other measured
+figure below comes from run 017 (commit
 94a6286, release 1.1 at 150 MHz), either from its routed databases, from the views made of
 them or, for the IR drop, from its sign-off runs. The budgets come from the
-constraints of each mode. The two
+constraints of each mode. The three
 revisions keep the outline, pins, SRAMs and clock tree of the base design, so
 the outline, pin and supply figures hold for them too. Their timing,
 netlists, parasitics and chain lengths come from their own databases.
@@ -129,33 +130,36 @@ as well. Both resets are asynchronous and active low, and each is released
 inside the block through a synchronizer of its own domain.
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
-We measured it on the views of run 026 (commit 76781a0, the release 1.2
+We measured it on the views of run 030 (commit e4d89e2, the release 1.3
 run) with each corner's parasitics in a session of its own, with an ideal
 edge at the pin (no driving cell) and the 5% OCV of the constraints. Each
 register counts midway between its early and late arrival. SRAM clock pins
-and clock gates are not among the registers. The chip balances its tree to
-the mean of each corner.
+and clock gates are not among the registers, and the 80 spare flops are.
+The chip balances its tree to the mean of each corner.
 
 ============ ======== ========= ============ ============ ============
 Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
 ============ ======== ========= ============ ============ ============
-``clk_smp``  slow     4,429     1.611        1.890        2.431
-``clk_smp``  typical  4,429     1.014        1.191        1.559
-``clk_smp``  fast     4,429     0.685        0.807        1.075
-``clk_mgmt`` slow     169       0.560        0.591        0.640
-``clk_mgmt`` typical  169       0.352        0.374        0.404
-``clk_mgmt`` fast     169       0.238        0.254        0.273
+``clk_smp``  slow     4,505     1.610        1.894        2.425
+``clk_smp``  typical  4,505     1.013        1.191        1.538
+``clk_smp``  fast     4,505     0.683        0.805        1.041
+``clk_mgmt`` slow     173       0.559        0.592        0.642
+``clk_mgmt`` typical  173       0.352        0.374        0.405
+``clk_mgmt`` fast     173       0.238        0.253        0.272
 ============ ======== ========= ============ ============ ============
 
-The revisions were measured the same way on their views of run 026. Their
-``clk_smp`` figures differ from the base by at most 1 ps (revision 1 slow:
-1.610, 1.889 and 2.431 ns), so the table holds for them. Release 1.1's
-slow ``clk_smp`` figures were 1.698, 1.913 and 2.719 ns (run 017).
+The revisions were measured the same way on their views of run 030. Their
+``clk_smp`` means differ from the base by at most 3 ps (revision 3 slow:
+1.615, 1.897 and 2.431 ns), so the table holds for them. Release 1.2's
+slow ``clk_smp`` figures were 1.611, 1.890 and 2.431 ns (run 026).
 
 Power on the sustained workload at 6.666 ns (sign-off's power check,
-typical corner, extracted parasitics, run 026): base 52.720 mW, revision 1
-52.801 mW, revision 2 52.812 mW, against 59.97, 60.05 and 60.06 mW in
-release 1.1 (run 017).
+typical corner, extracted parasitics, run 030): base 53.439 mW, revision 1
+53.521 mW, revision 2 53.529 mW, against the goal of 54.0 mW and 52.720,
+52.801 and 52.812 mW in release 1.2 (run 026). The spare flops take 0.508
+mW of the base's figure. Revision 3 was not measured, since its sign-off
+run stopped on slack and antenna failures before a verdict on power could
+count.
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. The chip's clock for the converters and the AGC must therefore
@@ -164,7 +168,7 @@ telemetry link's clock at the mean ``clk_mgmt`` arrival.
 
 The Liberty models hold the insertion delay inside their arcs and also give
 it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.427 and 2.431 ns
-for ``clk_smp`` at the slow corner, run 026). The minimum is lower than in the table
+for ``clk_smp`` at the slow corner, run 026; not read again in run 030). The minimum is lower than in the table
 because the model also counts the SRAM clock pins and has no OCV derate. The
 chip's tree must treat the block's clock pins as sinks with that latency
 behind them, so that the converters' registers are clocked at the block's
@@ -233,21 +237,19 @@ control the flops directly. Chains 0 to 6 shift on ``clk_smp`` and chain 7
 on ``clk_mgmt``, both at 25 MHz. The lengths below were traced from scan
 input to scan output through the routed database.
 
-====== ============ ============== ================== ==================
-Chain  Clock        Base (run 017) Revision 1 (017)   Revision 2 (017)
-====== ============ ============== ================== ==================
-0, 1   ``clk_smp``  633 each       633 each           633 each
-2      ``clk_smp``  634            634                634
-3      ``clk_smp``  632            632                632
-4, 5   ``clk_smp``  633 each       633 each           633 each
-6      ``clk_smp``  631            631                631
-7      ``clk_mgmt`` 169            169                169
-====== ============ ============== ================== ==================
+====== ============ ==============================
+Chain  Clock        Base and revisions (run 030)
+====== ============ ==============================
+0 to 5 ``clk_smp``  644 each
+6      ``clk_smp``  641
+7      ``clk_mgmt`` 173
+====== ============ ==============================
 
-Neither late change adds a flop: the rounding patch is combinational, and
-the update guard uses the kept ``STATUS.GUARD`` flops. The lengths of
-revisions come from their databases of run 017, traced by the scan shift
-simulation, and equal those of the base. The base has 85 flops more than in
+No late change adds a flop: the rounding patch is combinational, the
+update guard uses the kept ``STATUS.GUARD`` flops, and the guard count uses
+spare flops already in the chains. The chains hold the 80 spare flops. The
+lengths were traced by the scan shift simulation on each database of run
+030 and are the same in all four. The base has 85 flops more than in
 release 1.0, because the floorplan stage copies the registers that serve
 both cancellers.
 
@@ -313,7 +315,9 @@ Hand-off views
 ``make views`` builds the views of the base design and of both revisions,
 each from its own routed database, into ``build/views/DESIGN/``. A revision
 that is not yet built stops the target, and ``make views VIEW_DESIGNS=base``
-then builds the base alone. Nothing of it is committed. In run 017 the views
+then builds the base alone. Nothing of it is committed. In run 030 the views
+of all four configurations were built and read back, and the broken views
+failed their read-back. In run 017 the views
 of all three were built and every read-back below passed.
 
 ================================= ============================================ ============================================

@@ -59,5 +59,10 @@ register file region and an ``o21ai`` of the grid, because the eight
 ``o21ai`` of the register file region had gone to the count logic, whose
 slack is above +1 ns. The guard paths keep +1.074 ns.
 
-Second attempt (after e4d89e2): the gates that drive a changed endpoint
-choose their spares before the rest. Not yet judged.
+Second attempt (after 7fcfc68, on the same revision 2): the gates that
+drive a changed endpoint chose their spares before the rest. The
+generator made the same patch, with the same 99 spares, and the ECO ended
+with the same figures (setup -0.346 ns, 2 antenna violations), so the
+change was taken back. A fix needs a spare gate near the payload
+registers, or the read term joined earlier in the read path, where the
+start's data have slack.

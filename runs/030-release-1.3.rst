@@ -73,5 +73,18 @@ and moved none. Decap: 9,928 ``sg13g2_decap_8``, 352.2 pF, all LOCKED.
 
 Revision 3 of this run with the spare clusters outlined.
 
-Not run at the time of writing: ``signoff run --release``, and the views
-step of this make.
+The views of all four configurations were built and read back, and every
+broken view failed its read-back. The make ended with exit 2, on
+revision 3 and the two report targets.
+
+Then ``signoff run signoff/NAME.toml --release -j 4`` in the same clone:
+
+======================= ==================================================
+Configuration           ``signoff run --release``
+======================= ==================================================
+``echo_canceller``      SIGNOFF PASS, 30 checks (lock and record included)
+``echo_canceller_rev1`` SIGNOFF PASS, 31 checks
+``echo_canceller_rev2`` SIGNOFF PASS, 31 checks
+======================= ==================================================
+
+``--release`` was not run on revision 3.

@@ -684,10 +684,6 @@ def main():
     for cell, pin, net in moves:
         if cell != "port" and net in built_driver:
             neighbours[built_driver[net]].append(cell)
-    # The gates that drive a changed endpoint choose first. They sit on the
-    # start's own late path there, such as the read data into the bridge
-    # payload, where in run 029 a far grid spare cost 0.35 ns.
-    endpoint_drivers = {built_driver[net] for cell, pin, net in moves if net in built_driver}
     fixed = [place_of(cell) for name in cells for cell in neighbours[name] if cell not in cells and place_of(cell)]
     middle = centre(fixed) if fixed else (0, 0)
     wanted = {name: middle for name in cells}
@@ -703,7 +699,7 @@ def main():
                     wanted[name] = centre(points)
         pool = dict(free)
         assigned = {}
-        for name in sorted(cells, key=lambda name: (name not in endpoint_drivers, slack[name], name)):
+        for name in sorted(cells, key=lambda name: (slack[name], name)):
             master, inputs, outputs = cells[name]
             ways = {master: ({pin: pin for pin in inputs}, {pin: pin for pin in outputs}, 0.0)}
             for substitute, input_map, output_map in SUBSTITUTES.get(master, []):

@@ -44,7 +44,9 @@ development run 029 of the same commit:
 - slack: -0.345 ns at the slow corner, from `u_dn.u_coef.mem_done_reg` to
   `u_bridge_smp.payload_data[6]`. The read path of `STATUS[7:4]` is joined
   to the bridge payload behind its own late read data (7.79 ns arrival),
-  through a spare `inv_2` and a spare `o21ai` of the grid 170 um away.
+  through a spare `inv_2` and a spare `o21ai` of the grid, about 200 um
+from where the patch wanted it, since the register file region's eight
+`o21ai` went to the count logic.
 - antenna: two rerouted Metal3 nets at ratios 211.0 and 200.5 against 200,
   which three rounds of jumper repair did not clear. Diodes are not
   allowed in a metal-only change.
@@ -53,10 +55,13 @@ Everything else of revision 3 passed in run 029: the frozen check
 (base layers, clock tree, pins, pin order and outline unchanged, 0 cells
 added, removed, resized or moved), equivalence with the resynthesized RTL,
 structure, routing and the rest of timing. It uses 99 spares (8 flops, 91
-gates) against the limit of 250. A second attempt, which lets the gates
-that drive a changed endpoint choose their spares first, is on the way and
-is not part of this release. The figures below come from run 030 unless
-marked. `signoff run --release` has not run yet.
+gates) against the limit of 250. A second attempt, which let the gates
+that drive a changed endpoint choose their spares first,
+gave the same patch and the same two failures, and was taken back. The
+figures below come from run 030 unless marked. `signoff run --release`
+then passed in the same clone on the base (30 checks, the lock and the
+record included), revision 1 (31) and revision 2 (31); `runs/signoff.csv`
+of that run holds their figures.
 
 | Target | Limit | Base | Revision 1 | Revision 2 | Revision 3 | State |
 |---|---|---|---|---|---|---|
@@ -125,8 +130,9 @@ Open:
   and the count `mux2`, not through the mux alone as review case M3 asks,
   because revision 2 has no net that carries the skip by itself. The path
   keeps +1.304 ns (run 029).
-- `signoff run --release`, the views of revision 3 and the integration
-  notes' latencies and power at the new base are not yet recorded.
+- Revision 3's power, IR drop, DRC and LVS were not judged, since its
+  sign-off run failed first on slack and antenna. Its views were built and
+  read back in run 030.
 - The open rows of release 1.2 stand with their figures: register latency
   spread (0.815 ns in run 030 against 0.40), gated groups beyond 0.15 ns,
   and the select and swap paths. Trial run 024's gate buffers did not join

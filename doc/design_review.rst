@@ -340,7 +340,7 @@ tool's notes on frozen checks and ECOs.
      - The spares are connected to the supplies before any is marked
        ``dont_touch``.
      - sign-off's grid and LVS checks on each configuration, and the supply
-       check of the spare report, run 027
+       check of the spare report, run 030 (passed)
    * - M3
      - In revision 2 the update engine class keeps +0.119 ns. A count
        incremented in the cycle of the skip, with a carry gate, an XOR and a
@@ -350,9 +350,11 @@ tool's notes on frozen checks and ECOs.
      - The skip reaches each count bit through one ``mux2``, whose data
        inputs come from registers only. The register file clusters carry 8
        ``mux2``.
-     - worst setup path of the guard flag and count class in revisions 2
-       and 3, run 027, and the revision 3 testbench case with a skip and a
-       clearing write in the same cycle
+     - guard paths in revisions 2 and 3 (+1.977 ns, then +1.304 ns
+       through the count selects, run 029), and the revision 3 testbench
+       case with a skip and a clearing write in the same cycle. Revision 2
+       has no net that carries the skip alone, so a spare ``nor2`` stands
+       before each ``mux2``; this stays on the pending list
    * - M4
      - The kit's decap masters are spacer cells, and every fill removal
        deletes the unlocked ones and puts back plain fill. Revision 2, where
@@ -362,7 +364,7 @@ tool's notes on frozen checks and ECOs.
      - Decap is placed once before detailed routing and set LOCKED, away
        from the late-change registers.
      - decap count and capacitance on each final database, and sign-off's
-       DRC, run 027
+       DRC, runs 027 and 030 (passed)
    * - M5
      - Every spare flop was a ``clk_smp`` sink, yet the packet engine runs
        on ``clk_mgmt``. Using one there would move a sink between trees and
@@ -371,4 +373,4 @@ tool's notes on frozen checks and ECOs.
      - The packet engine region holds 4 ``clk_mgmt`` spare flops, sinks of
        that tree on its chain.
      - spare report by region and clock, and the scan shift through every
-       chain, run 027
+       chain, run 030 (passed)

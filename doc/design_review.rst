@@ -331,7 +331,7 @@ tool's notes on frozen checks and ECOs.
      - One tie cell for every eight tied pins, four low and one high in a
        cluster.
      - sign-off's electrical check on each configuration, and the tie
-       loads of the spare report, run 027
+       loads of the spare report, run 030 (passed)
    * - M2
      - The supply connection skips a ``dont_touch`` instance, and the next
        one runs after legalization, so 14 of 16 cells of each cluster would

@@ -27,8 +27,11 @@ Revision 3 failed as in run 029:
    fail setup/func/slow_1p08V_125C: -0.34541 ns (at least 0), u_dn.u_coef.mem_done_reg$_DFF_PN0_/Q to
         u_bridge_smp.payload_data[6]$_DFFE_PP_/D; 1 of 9638 endpoints miss, by 0.3454 ns in all
 
-Run 029's record gives the cause. The strict antenna deck failed on
-revision 3 for the same nets.
+Run 029's record gives the cause. The other 28 checks of revision 3
+passed, frozen (0 cells added, removed, resized or moved, 237 nets
+rerouted), equivalence, DRC, LVS, power (53.539 mW) and IR drop (0.096%)
+among them. The strict antenna deck failed on revision 3 for the same
+nets.
 
 On the base and both earlier revisions every own check passed: scan shift
 through 8 chains and 4,678 flops, the four-state check, the floorplan

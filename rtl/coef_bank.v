@@ -59,6 +59,8 @@ module coef_bank #(parameter TAPS = 8) (
     reg                load_running;       // from start until transfer
     reg                load_issuing;
     reg  [3:0]         load_tap;
+    reg  [4:0]         load_streak;        // consecutive loader reads
+    reg                load_yield;
     reg                read1_valid;
     reg  [3:0]         read1_tap;
     reg                read1_bank;
@@ -120,7 +122,7 @@ module coef_bank #(parameter TAPS = 8) (
     // load in the first cycle it is visible, during the clear as well.
     wire       current_bank = select_reg[gain_reg];
     wire       restart = (gain_reg != load_gain) | (current_bank != load_bank);
-    wire       loader_issue = clear_done_reg & (restart | load_issuing);
+    wire       loader_issue = clear_done_reg & ~load_yield & (restart | load_issuing);
     wire [3:0] issue_tap = restart ? 4'd0 : load_tap;
     wire       issue_last = (issue_tap == LAST_TAP);
     wire       transfer = transfer_ready & ~restart;
@@ -150,6 +152,24 @@ module coef_bank #(parameter TAPS = 8) (
         end else if (restart) begin
             load_tap <= 4'd0;
             load_issuing <= 1'b1;
+        end
+    end
+
+    // LOADER YIELD
+    // A gain that changes faster than a load completes restarts the loader
+    // in every cycle, and the fixed priority would then keep the update and
+    // packet access off that bank for as long. After 2*TAPS reads without a
+    // break the loader therefore leaves one cycle free. A load restarted at
+    // most once never reaches that count, so its latency is unchanged.
+    localparam [4:0] STREAK_LIMIT = 2 * TAPS;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_streak <= 5'd0;
+            load_yield <= 1'b0;
+        end else begin
+            load_streak <= loader_issue ? load_streak + 5'd1 : 5'd0;
+            load_yield <= loader_issue & (load_streak == STREAK_LIMIT - 5'd1);
         end
     end
 

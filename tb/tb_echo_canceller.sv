@@ -2495,6 +2495,19 @@ module tb_echo_canceller;
     drive_gain(0);
   endtask
 
+  // A change every taps - 1 cycles restarts each load before it ends
+  bit thrash_running = 1'b0;
+
+  task automatic thrash_gain(int cycles);
+    thrash_running = 1'b1;
+    for (int left = cycles; left > 0; left -= taps - 1) begin
+      drive_gain(gain_drive == 0 ? 5 : 0);
+      wait_cycles(taps - 1);
+    end
+    drive_gain(0);
+    thrash_running = 1'b0;
+  endtask
+
   task automatic test_conflicts();
     logic [47:0] value;
     int swapped;
@@ -2527,6 +2540,22 @@ module tb_echo_canceller;
     end
     read_expect(reg_at(0, R_PENDING), 48'h0, "PENDING after DENIED writes");
 
+    // PACKETS AGAINST RESTARTED LOADS
+    // Gains 0 and 5 share bank 0, so the loader reads it in every cycle while the gain changes. Each
+    // read of that bank must still be answered before the changes stop, which is longer than the
+    // request timeout. Adaptation is still off, so no swap moves either gain to bank 1.
+    fork
+      thrash_gain(20000);
+      begin
+        wait (thrash_running);
+        for (int i = 0; i < 4; i++) begin
+          read_word(coef_at(i % 2, 0, 0, i % taps), value);
+          if (value[23:14] != 10'h0) fail("conflicts: gain 0 word read during restarted loads has a nonzero coefficient");
+          if (!thrash_running) fail("conflicts: a read of the bank being loaded was answered only after the gain stopped changing");
+        end
+      end
+    join
+
     for (int d = 0; d < 2; d++) begin
       set_shift(d, 31);
       write_word(reg_at(d, R_CTRL), 1);
@@ -2551,6 +2580,32 @@ module tb_echo_canceller;
     join
     read_expect(reg_at(0, R_PENDING), 48'h20, "dn PENDING after shadow writes to gain 5");
     read_expect(reg_at(1, R_PENDING), 48'h20, "up PENDING after shadow writes to gain 5");
+
+    // UPDATE AGAINST RESTARTED LOADS
+    // After a dn swap that leaves gain 0 in bank 0 beside gain 5, the next block of gain 0 is captured.
+    // The gain then changes every taps - 1 cycles while that block is correlated, so the update reads
+    // bank 0 while the loader holds it, and it must still swap before the changes stop.
+    started = cycle_now;
+    swapped = 0;
+    while (!failed && (swapped == 0 || select_mirror[0][0] != 1'b0 || select_mirror[0][5] != 1'b0)) begin
+      note_swaps_quietly(0, swapped);
+      note_swaps_quietly(1, other);
+      if (cycle_now > started + 3 * 4096 + 4000) fail("conflicts: no dn swap left gain 0 in bank 0");
+    end
+    wait_cycles(300);
+    count = known_count[0];
+    fork
+      thrash_gain(20000);
+      begin
+        wait (thrash_running);
+        while (!failed && thrash_running && known_count[0] == count) begin
+          note_swaps_quietly(0, swapped);
+          note_swaps_quietly(1, other);
+        end
+        if (known_count[0] == count) fail("conflicts: the dn update did not swap while its reads met restarted loads");
+      end
+    join
+    if (failed) return;
 
     // PENDING HOLDS THE UPDATE
     // The next update may start its reads soon after a swap, so the shadow write follows the swap

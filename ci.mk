@@ -26,7 +26,7 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 	grep -q "^FAIL  macros" $(CI_OUT)/rotated.log
 
 # SIGN-OFF
-# make signoff builds the base and the three revisions to GDS and judges each
+# make signoff builds the base and the two revisions to GDS and judges each
 # final database with the whole sign-off run and the project's own checks:
 # the scan shift through every chain, the four-state reset check, the
 # floorplan check, the SRAM input report, the worst paths of each mode, the
@@ -39,7 +39,7 @@ floorplan-test: $(FLOW_RESULTS)/4_place.odb
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
-SIGNOFF_DESIGNS ?= base rev1 rev2 rev3
+SIGNOFF_DESIGNS ?= base rev1 rev2
 
 .PHONY: signoff power-sources
 
@@ -146,7 +146,6 @@ spare-report-bad-test: $(SPARE_BAD_DATABASE) scripts/spare_report.tcl
 SPARE_HISTORY_base =
 SPARE_HISTORY_rev1 = $(BASE_RESULTS)/6_final.odb
 SPARE_HISTORY_rev2 = $(BASE_RESULTS)/6_final.odb $(REV_WORK)/rev1/6_final.odb
-SPARE_HISTORY_rev3 = $(BASE_RESULTS)/6_final.odb $(REV_WORK)/rev1/6_final.odb $(REV_WORK)/rev2/6_final.odb
 
 # One design: its results folder and configuration
 # The sign-off run writes the parasitics that the SRAM input report and the
@@ -236,15 +235,12 @@ endef
 $(eval $(call signoff_design,base,$(FLOW_RESULTS),$(SIGNOFF_CONFIG)))
 $(eval $(call signoff_design,rev1,$(REV_WORK)/rev1,signoff/echo_canceller_rev1.toml))
 $(eval $(call signoff_design,rev2,$(REV_WORK)/rev2,signoff/echo_canceller_rev2.toml))
-$(eval $(call signoff_design,rev3,$(REV_WORK)/rev3,signoff/echo_canceller_rev3.toml))
 signoff-exec-base: power-sources
 signoff-base: antenna-bad-test power-bad-test spare-report-bad-test
 signoff-exec-rev1: $(REV_WORK)/rev1/design.json
 signoff-exec-rev2: $(REV_WORK)/rev2/design.json
-signoff-exec-rev3: $(REV_WORK)/rev3/design.json
 signoff-rev1: check-macros-rev1 check-macros-test
 signoff-rev2: check-macros-rev2
-signoff-rev3: check-macros-rev3
 
 # DECAP CAPACITANCE
 # The committed table must match a fresh simulation of the kit's decap cells

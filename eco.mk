@@ -7,13 +7,12 @@ ECO_CORES = 4
 ECO_PARTS = rtl model tb doc
 ECO_CHANGES_01 = 01_rounding
 ECO_CHANGES_02 = 01_rounding 02_update_guard
-ECO_CHANGES_03 = 01_rounding 02_update_guard 03_guard_count
 
-.PHONY: eco eco-bench eco-size eco-base-copy eco-01-copy eco-02-copy eco-03-copy
-.PHONY: eco-01-bench eco-02-bench eco-03-bench
+.PHONY: eco eco-bench eco-size eco-base-copy eco-01-copy eco-02-copy
+.PHONY: eco-01-bench eco-02-bench
 
 eco: eco-bench eco-size
-eco-bench: eco-01-bench eco-02-bench eco-03-bench
+eco-bench: eco-01-bench eco-02-bench
 
 # The reference cases are written again from the copy's own model, so that
 # a change of the rounding reaches the bench's vectors.
@@ -41,9 +40,6 @@ eco-01-copy:
 eco-02-copy:
 	$(call eco_copy,02,$(ECO_CHANGES_02))
 
-eco-03-copy:
-	$(call eco_copy,03,$(ECO_CHANGES_03))
-
 # BENCH
 define eco_bench
 	cd $(ECO_WORK)/$(1) && signoff run signoff/echo_canceller.toml --only design,bench -j $(ECO_CORES) \
@@ -56,17 +52,6 @@ eco-01-bench: eco-01-copy
 
 eco-02-bench: eco-02-copy
 	$(call eco_bench,02)
-
-eco-03-bench: eco-03-copy
-	$(call eco_bench,03)
-
-# Revision 3's bench and mutants, as CI runs them
-.PHONY: eco-03-function
-eco-03-function: eco-03-copy
-	cd $(ECO_WORK)/03 && signoff run signoff/echo_canceller.toml --only design,bench,mutants -j $(ECO_CORES) \
-	  --out build/signoff-function 2>&1 | tee build/function.log
-	grep -q "^SIGNOFF PARTIAL" $(ECO_WORK)/03/build/function.log
-	! grep -q "^FAIL " $(ECO_WORK)/03/build/function.log
 
 # SIZE
 # Every copy is synthesized flat, as the frozen netlist was, and once more

@@ -1,9 +1,8 @@
 # REVISIONS
 # Each revision is an ECO script on the previous routed database: rev1 on
-# the frozen base, rev2 on rev1, rev3 on rev2. The changed RTL is a patched
-# copy, made and synthesized flat under REV_WORK/eco, whose netlist the ECO
-# copies from and which equivalence is proved against. rev3 changes metal
-# and vias only, so its patch goes onto the base's spare cells.
+# the frozen base, rev2 on rev1. The changed RTL is a patched copy, made and
+# synthesized flat under REV_WORK/eco, whose netlist the ECO copies from and
+# which equivalence is proved against.
 BASE_RESULTS ?= $(FLOW_RESULTS)
 REV_WORK ?= $(BUILD)
 REV_ECO = $(REV_WORK)/eco
@@ -12,14 +11,11 @@ REV_NETLIST = build/flat/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.
 REV_SOURCE = $(shell git rev-parse HEAD:rtl HEAD:model HEAD:tb HEAD:doc HEAD:design.json HEAD:flow/config.mk HEAD:constraints)
 ECO_SCRIPTS = flow/config.mk flow/load.tcl flow/spares.tcl $(CONSTRAINTS) scripts/eco_patch.tcl scripts/eco_patch.py \
 	scripts/eco_size.py scripts/eco_layout.tcl
-SPARE_ECO_SCRIPTS = flow/config.mk flow/load.tcl flow/extract.tcl $(CONSTRAINTS) scripts/eco_spare_patch.py \
-	scripts/eco_patch.py scripts/eco_size.py
 
-.PHONY: rev1 rev2 rev3 rev-netlists
+.PHONY: rev1 rev2 rev-netlists
 rev1: $(REV_WORK)/rev1/6_final.odb $(REV_WORK)/rev1/design.json
 rev2: $(REV_WORK)/rev2/6_final.odb $(REV_WORK)/rev2/design.json
-rev3: $(REV_WORK)/rev3/6_final.odb $(REV_WORK)/rev3/design.json
-rev-netlists: $(REV_ECO)/01/$(REV_NETLIST) $(REV_ECO)/02/$(REV_NETLIST) $(REV_ECO)/03/$(REV_NETLIST)
+rev-netlists: $(REV_ECO)/01/$(REV_NETLIST) $(REV_ECO)/02/$(REV_NETLIST)
 
 # As the content stamps of the flow, in a folder of their own
 define rev_stamp
@@ -31,14 +27,10 @@ endef
 
 $(eval $(call rev_stamp,eco01,$(wildcard eco/01_rounding/*.patch) eco.mk,REV_SOURCE $(SYNTH_SETTINGS)))
 $(eval $(call rev_stamp,eco02,$(wildcard eco/01_rounding/*.patch eco/02_update_guard/*.patch) eco.mk,REV_SOURCE $(SYNTH_SETTINGS)))
-$(eval $(call rev_stamp,eco03,$(wildcard eco/01_rounding/*.patch eco/02_update_guard/*.patch eco/03_guard_count/*.patch) eco.mk, \
-	REV_SOURCE $(SYNTH_SETTINGS)))
 $(eval $(call rev_stamp,rev1,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.slow.spef $(BASE_RESULTS)/6_final.fast.spef \
 	$(REV_ECO)/01/$(REV_NETLIST) eco/01_rounding/eco.tcl $(ECO_SCRIPTS),GDS_FILES))
 $(eval $(call rev_stamp,rev2,$(REV_WORK)/rev1/6_final.odb $(REV_WORK)/rev1/6_final.slow.spef $(REV_WORK)/rev1/6_final.fast.spef \
 	$(REV_ECO)/02/$(REV_NETLIST) eco/02_update_guard/eco.tcl $(ECO_SCRIPTS),GDS_FILES))
-$(eval $(call rev_stamp,rev3,$(REV_WORK)/rev2/6_final.odb $(REV_WORK)/rev2/6_final.slow.spef $(REV_WORK)/rev2/6_final.fast.spef \
-	$(REV_ECO)/03/$(REV_NETLIST) eco/03_guard_count/eco.tcl $(SPARE_ECO_SCRIPTS),GDS_FILES))
 
 # CHANGED NETLISTS
 # The patched copy is synthesized flat, as the frozen netlist was. The copy's
@@ -53,12 +45,6 @@ $(REV_ECO)/02/$(REV_NETLIST): ECO_WORK = $(REV_ECO)
 $(REV_ECO)/02/$(REV_NETLIST): $(REV_STAMPS)/eco02.sha256
 	$(call eco_copy,02,$(ECO_CHANGES_02))
 	MAKEFLAGS= $(MAKE) --no-print-directory -C $(REV_ECO)/02 synth NUM_CORES=$(NUM_CORES) BUILD=build/flat SYNTH_HIERARCHICAL=0
-	touch $@
-
-$(REV_ECO)/03/$(REV_NETLIST): ECO_WORK = $(REV_ECO)
-$(REV_ECO)/03/$(REV_NETLIST): $(REV_STAMPS)/eco03.sha256
-	$(call eco_copy,03,$(ECO_CHANGES_03))
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(REV_ECO)/03 synth NUM_CORES=$(NUM_CORES) BUILD=build/flat SYNTH_HIERARCHICAL=0
 	touch $@
 
 # DESIGN FILES
@@ -84,9 +70,6 @@ $(REV_WORK)/rev1/design.json: $(REV_ECO)/01/$(REV_NETLIST)
 $(REV_WORK)/rev2/design.json: $(REV_ECO)/02/$(REV_NETLIST)
 	$(call rev_design,$(REV_ECO)/02,$@)
 
-$(REV_WORK)/rev3/design.json: $(REV_ECO)/03/$(REV_NETLIST)
-	$(call rev_design,$(REV_ECO)/03,$@)
-
 # ECO RUNS
 # Each writes the database, DEF, GDS, netlist, SDC and SPEF per corner into
 # its folder, with its report in reports/eco.rpt.
@@ -102,27 +85,18 @@ $(REV_WORK)/rev2/6_final.odb: $(REV_STAMPS)/rev2.sha256
 	ECO_START=$(REV_WORK)/rev1 ECO_RESULTS=$(REV_WORK)/rev2 ECO_NETLIST=$(REV_ECO)/02/$(REV_NETLIST) \
 	  $(OPENROAD) eco/02_update_guard/eco.tcl 2>&1 | tee $(REV_WORK)/rev2/reports/eco.log
 
-$(REV_WORK)/rev3/6_final.odb: $(REV_STAMPS)/rev3.sha256
-	@mkdir -p $(REV_WORK)/rev3/reports
-	rm -f $@
-	ECO_START=$(REV_WORK)/rev2 ECO_RESULTS=$(REV_WORK)/rev3 ECO_NETLIST=$(REV_ECO)/03/$(REV_NETLIST) \
-	  $(OPENROAD) eco/03_guard_count/eco.tcl 2>&1 | tee $(REV_WORK)/rev3/reports/eco.log
-
 # Written after each revision's database, as in the final stage
-$(foreach rev,rev1 rev2 rev3,$(eval $(addprefix $(REV_WORK)/$(rev)/,$(FINAL_FILES)): $(REV_WORK)/$(rev)/6_final.odb ;))
+$(foreach rev,rev1 rev2,$(eval $(addprefix $(REV_WORK)/$(rev)/,$(FINAL_FILES)): $(REV_WORK)/$(rev)/6_final.odb ;))
 
 # SRAMS KEPT IN PLACE
 # Name, master, location and orientation of every SRAM equal those of the
 # start database. The test must reject a copy of rev1 with one SRAM moved.
-.PHONY: check-macros-rev1 check-macros-rev2 check-macros-rev3 check-macros-test
+.PHONY: check-macros-rev1 check-macros-rev2 check-macros-test
 check-macros-rev1: $(REV_WORK)/rev1/6_final.odb
 	START_ODB=$(BASE_RESULTS)/6_final.odb REVISION_ODB=$< $(OPENROAD) scripts/check_macros_fixed.tcl
 
 check-macros-rev2: $(REV_WORK)/rev2/6_final.odb
 	START_ODB=$(REV_WORK)/rev1/6_final.odb REVISION_ODB=$< $(OPENROAD) scripts/check_macros_fixed.tcl
-
-check-macros-rev3: $(REV_WORK)/rev3/6_final.odb
-	START_ODB=$(REV_WORK)/rev2/6_final.odb REVISION_ODB=$< $(OPENROAD) scripts/check_macros_fixed.tcl
 
 check-macros-test: $(REV_WORK)/rev1/6_final.odb
 	MOVED_ODB=$(REV_WORK)/moved.odb $(OPENROAD) -db $< tests/move_macro.tcl

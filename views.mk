@@ -3,11 +3,10 @@
 # build/views/DESIGN/ and reads every view back with the tool that consumes
 # it. A revision whose routed database is missing stops the target, so
 # narrow the list (VIEW_DESIGNS=base) until it is built.
-VIEW_DESIGNS ?= base rev1 rev2 rev3
+VIEW_DESIGNS ?= base rev1 rev2
 VIEW_RESULTS_base ?= $(FLOW_RESULTS)
 VIEW_RESULTS_rev1 ?= $(BUILD)/rev1
 VIEW_RESULTS_rev2 ?= $(BUILD)/rev2
-VIEW_RESULTS_rev3 ?= $(BUILD)/rev3
 VIEWS ?= $(BUILD)/views
 VIEW_MODES = func capture shift
 VIEW_CORNERS = slow typ fast

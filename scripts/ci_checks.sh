@@ -55,7 +55,6 @@ early_checks() {
 
 run_check model python3 model/test_model.py
 run_check function function_checks
-run_check eco-03-function make --no-print-directory eco-03-function
 run_check placed-design placed_design
 run_check floorplan make --no-print-directory check-floorplan
 run_check floorplan-bad-input make --no-print-directory floorplan-test

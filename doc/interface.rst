@@ -64,7 +64,9 @@ port. ``ref[n - 8 - D]`` with ``D = 0`` appears on the other DAC port seven
 cycles before ``dac[n]``. Both figures are counted from the cycle in which a
 sample is on one port to the cycle in which its effect is on the other. Samples
 before the first after a ``clk_smp`` reset count as zero, and every DAC sample
-is zero until the first ADC sample has passed the pipeline.
+is zero until the first ADC sample has passed the pipeline. The first DAC pair
+that carries a sample is on the port five cycles after the cycle in which
+``rst_smp_n`` rises, or three with ``test_mode`` high.
 
 The coefficient ``c[k]`` is bits [23:14] of the 24-bit state of tap ``k`` of
 the current gain state, read from that gain's active coefficient bank. A new
@@ -93,8 +95,12 @@ Adaptation starts only while ``CTRL.ADAPT`` is 1. It repeats four steps.
    bank ``SELECT[g]`` and ``new`` is written to the other bank (the shadow).
    ``sat24`` clamps to -8,388,608 and 8,388,607.
 4. **Swap.** ``SELECT[g]`` flips, no earlier than 4,096 cycles after the
-   previous update's swap. If ``g`` is the current gain state, the new set is
-   loaded. Every captured block, finished or partial, is discarded.
+   previous update's swap. A ``clk_smp`` reset ends that spacing. If ``g`` is
+   the current gain state, the new set is loaded. Every captured block,
+   finished or partial, is discarded.
+
+With ``ADAPT`` set, ``SINGLE`` clear and a steady gain state, updates swap
+every 4,096 cycles.
 
 A flip of any select bit, by an update swap or by ``COMMIT``, discards every
 captured block and abandons a correlation whose update has not yet made its
@@ -119,6 +125,14 @@ either during a load restarts it at tap 0. The staging set replaces the active
 set, for every tap of both phases in one cycle, only after a load runs to its
 end. Until then the previous set stays in use.
 
+A load that runs to its end puts the new set on the DAC port ``TAPS`` + 8
+cycles after the ``agc_gain`` change that started it, and ``TAPS`` + 7 cycles
+after the first cycle in which ``SELECT`` holds a flipped bit of the current
+gain state. After 2 x ``TAPS`` reads without a break the loader leaves one cycle
+free for the update and packet access. A load that starts after the loader has
+read for more than ``TAPS`` cycles without a break can therefore take one cycle
+more. That needs two earlier changes or flips at most ``TAPS`` cycles apart.
+
 Configuration packets
 ---------------------
 
@@ -126,7 +140,8 @@ Requests and replies are byte streams with valid/ready handshakes. A byte is
 transferred on a rising edge of ``clk_mgmt`` at which valid and ready are both
 high. Every request is 9 bytes and is answered by one reply of 7 bytes. The
 block takes the next request only after the last byte of the reply has been
-transferred.
+transferred. Once ``cfg_tx_valid`` is high, it and ``cfg_tx_data`` hold until
+the byte is transferred, unless ``rst_mgmt_n`` falls.
 
 ======== ============================================================
 Byte     Request
@@ -147,10 +162,12 @@ Byte     Reply
 Code   Status       Meaning
 ====== ============ ====================================================
 0x00   OK           executed
-0x01   BAD_COMMAND  command byte not 0x01 or 0x02; not executed
+0x01   BAD_COMMAND  command byte not 0x01 or 0x02, whatever the address;
+                    not executed
 0x02   BAD_ADDRESS  no register or memory word at the address; not executed
 0x03   RESET        the ``clk_smp`` domain was reset during the request; see below
-0x04   BUSY         refused for a conflicting activity; may be repeated later
+0x04   BUSY         refused for a conflicting activity; not executed, changes
+                    nothing, and may be repeated later
 0x05   DENIED       write to a read-only register, a capture bank or an active
                     coefficient word; not executed
 ====== ============ ====================================================
@@ -174,7 +191,10 @@ carry zero until the pipeline refills, after which the block passes the ADC
 samples through unchanged. ``cfg_rx_ready`` is low from at most two
 ``clk_mgmt`` cycles after the reset is asserted until the clear has ended. A
 request during which the reset is seen is answered RESET unless its
-acknowledge reached ``clk_mgmt`` first. A request answered RESET is never
+acknowledge reached ``clk_mgmt`` first. A bad command needs no acknowledge,
+because it is decided in the ``clk_mgmt`` cycle after its last byte. It is
+answered RESET if the reset is seen by the end of that cycle, and BAD_COMMAND
+otherwise. A request answered RESET is never
 executed after the reset. It may have run just before it, but every location
 that a request can write is cleared by the reset, so nothing it wrote survives.
 A request answered OK was executed before the reset, and its read data are
@@ -208,11 +228,19 @@ base+0x0B   LAST_BLOCK   RO     0       [0] capture bank, [7:4] gain state of th
                                         used by the last update or skip
 =========== ============ ====== ======= =====================================================
 
+``TIMER`` is released through the two-stage reset synchronizer. It holds zero
+until the third ``clk_smp`` rising edge after ``rst_smp_n`` rises, and counts
+from that edge on. With ``test_mode`` high it counts from the first edge.
+
+``SAT_COUNT0`` and ``SAT_COUNT1`` are written when a block in their capture bank
+ends. An abandoned partial block leaves them unchanged.
+
 Writing ``ALIGN`` changes the aligned reference at once, so the estimate is
 wrong for up to ``TAPS`` samples after the write. Writing ``COMMIT`` with gain
 state ``g`` flips ``SELECT[g]`` through the same path as an update swap, clears
-``PENDING[g]``, and discards every captured block. It is answered BUSY while an
-update of gain state ``g`` is between its first read and its swap.
+``PENDING[g]``, and discards every captured block. It is answered BUSY from the
+cycle in which an update of gain state ``g`` requests its first read, which is
+also the cycle of a skip, until its swap.
 
 Memory windows
 --------------
@@ -241,9 +269,11 @@ state ``g`` in bits [23:0]. Bits [47:24] read as zero and are ignored by a
 write. Words of taps ``TAPS`` to 15 are stored but unused.
 
 A write to the word of gain state ``g`` in bank ``SELECT[g]`` (the active bank)
-is answered DENIED. A write to the shadow bank sets ``PENDING[g]`` and is
-answered BUSY while an update of gain state ``g`` is between its first read and
-its swap. A written set is put in use by ``COMMIT``.
+is answered DENIED. A write to the shadow bank is answered BUSY from the cycle
+in which an update of gain state ``g`` requests its first read, which is also
+the cycle of a skip, until its swap. A write answered BUSY or DENIED is not
+executed and leaves ``PENDING`` as it was. An executed write to the shadow bank
+sets ``PENDING[g]``, and ``COMMIT`` puts the written set in use.
 
 Requests that meet
 ------------------
@@ -265,6 +295,8 @@ update of gain ``g`` and packet write to     BUSY; the word is not written
 packet write to ``g``'s shadow and a later   the update of ``g`` is skipped until ``COMMIT``
 update of ``g``
 ``COMMIT`` of ``g`` and update of ``g``      BUSY; nothing changes
+update swap and a write of one to            ``UPDATED`` stays set
+``STATUS.UPDATED``, same cycle
 ``COMMIT`` or swap of the current gain and   the load restarts at tap 0 from the new bank
 a load in progress
 gain change and a load in progress           the load restarts at tap 0 for the new gain state

@@ -152,7 +152,8 @@ event (a change of the registered gain, a load start or restart, a
 staging-to-active transfer or any select flip), and only while the active set
 belongs to the current gain state and ``ADAPT`` is set. Six cycles are enough
 for a new set to reach the subtract register. The saturated-sample count of a
-block is stored for its bank when the block ends.
+block is stored for its bank when the block ends. An abandoned partial block
+leaves it unchanged.
 
 The correlator reads a finished block while capture fills the other bank, so
 a capture write and a correlator read never meet on one bank. Each lane

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -106,10 +106,11 @@
+@@ -112,10 +112,11 @@
  An update of gain state ``g`` is skipped (no write, no swap, the block is
  discarded) while ``PENDING[g]`` is 1, and also when its block holds more than
  32 saturated samples (``SAT_COUNT`` of its capture bank above 32). A skip of
@@ -16,7 +16,7 @@
  
  Gain states and coefficient loads
  ---------------------------------
-@@ -202,7 +203,8 @@
+@@ -222,7 +223,8 @@
  base+0x03   SELECT       RO     0       [15:0] active bank of each gain state
  base+0x04   COMMIT       WO     \-      [3:0] gain state whose banks are swapped; reads 0
  base+0x05   STATUS       RW1C   0       [0] UPDATED: set at each update swap;
@@ -26,9 +26,9 @@
  base+0x06   SWAP_COUNT   RO     0       [15:0] update swaps, wrapping
  base+0x07   SWAP_TIME    RO     0       [31:0] TIMER at the last update swap
  base+0x08   SAT_COUNT0   RO     0       [9:0] saturated samples in capture bank 0's last block
-@@ -218,6 +220,11 @@
- ``PENDING[g]``, and discards every captured block. It is answered BUSY while an
- update of gain state ``g`` is between its first read and its swap.
+@@ -246,6 +248,11 @@
+ cycle in which an update of gain state ``g`` requests its first read, which is
+ also the cycle of a skip, until its swap.
  
 +``GUARD_COUNT`` counts the skips by the update guard since ``GUARD`` was last
 +cleared, and saturates at 15. A write to ``STATUS`` with bit 1 set clears
@@ -38,10 +38,10 @@
  Memory windows
  --------------
  
-@@ -269,7 +276,7 @@
- packet write to ``g``'s shadow and a later   the update of ``g`` is skipped until ``COMMIT``
- update of ``g``
+@@ -301,7 +308,7 @@
  ``COMMIT`` of ``g`` and update of ``g``      BUSY; nothing changes
+ update swap and a write of one to            ``UPDATED`` stays set
+ ``STATUS.UPDATED``, same cycle
 -skip by the update guard and a write of one  ``GUARD`` stays set
 +skip by the update guard and a write of one  ``GUARD`` stays set and ``GUARD_COUNT`` is 1
  to ``STATUS.GUARD``, same cycle
@@ -49,7 +49,7 @@
  a load in progress
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -313,7 +313,7 @@
+@@ -314,7 +314,7 @@
  Adaptation control
  ------------------
  
@@ -58,7 +58,7 @@
  their description above. Its section Adaptation gives the port-level
  behaviour.
  
-@@ -330,9 +330,19 @@
+@@ -331,9 +331,19 @@
    ``SELECT`` through the same path as an update swap and clears the
    ``PENDING`` bit. The FIR therefore only sees a set through a complete load.
  * An update whose block holds more than 32 saturated samples is skipped in
@@ -81,7 +81,7 @@
  * Every select flip, by update swap or by ``COMMIT``, discards finished and
    partial blocks and abandons a correlation whose update has not made its
    first read. A block is only ever used against the set it was measured with.
-@@ -356,8 +366,8 @@
+@@ -357,8 +367,8 @@
  A reset of ``clk_smp`` alone does the following:
  
  * It clears the sample pipelines, capture, correlator and update state, the

@@ -188,8 +188,10 @@ A ``clk_smp`` reset alone clears the sample pipelines, the capture, correlator
 and update state, every register below and every select bit, and then writes
 zero to every word of all four coefficient banks (256 cycles). The DAC ports
 carry zero until the pipeline refills, after which the block passes the ADC
-samples through unchanged. ``cfg_rx_ready`` is low from at most two
-``clk_mgmt`` cycles after the reset is asserted until the clear has ended. A
+samples through unchanged. ``cfg_rx_ready`` is low from the third ``clk_mgmt``
+rising edge after the reset is asserted, at the latest, until one ``clk_smp``
+cycle and three ``clk_mgmt`` rising edges after the clear has ended, at the
+latest. A
 request during which the reset is seen is answered RESET unless its
 acknowledge reached ``clk_mgmt`` first. A bad command needs no acknowledge,
 because it is decided in the ``clk_mgmt`` cycle after its last byte. It is
@@ -279,15 +281,26 @@ Requests that meet
 ------------------
 
 Each memory is single-ported. Where requests meet on one memory in one cycle,
-the fixed priority decides, and a packet access waits for a free cycle.
+the fixed priority decides, and a packet access waits for a free cycle. Every
+wait has a bound, given in the table in ``clk_smp`` cycles.
 
 ============================================ ==================================================
 Requests                                     Outcome
 ============================================ ==================================================
 post-reset clear and anything                the clear runs alone; the configuration port is
                                              not ready, and loads and updates start after it
-coefficient load and update read or write    the load goes first; the update waits
-coefficient load and packet read or write    the load goes first; the packet waits
+coefficient load and update read or write    the load goes first; after 2 x ``TAPS`` reads
+                                             without a break it leaves one cycle free, so the
+                                             update waits at most 2 x ``TAPS`` cycles an access
+                                             and reaches its swap request at most
+                                             2 x ``TAPS`` x (2 x ``TAPS`` + 1) + 1 cycles after
+                                             its correlation ends (157 at 6 taps), the swap
+                                             spacing aside
+coefficient load and packet read or write    the load goes first, and its free cycle goes to a
+                                             waiting update first; the packet waits at most
+                                             (``TAPS`` + 1) x (2 x ``TAPS`` + 1) - 1 cycles
+                                             (90 at 6 taps)
+update and packet access, same bank          the update goes first; the packet waits one cycle
 update and packet read, same word            order free: the packet reads the word before or
                                              after the update's write
 update of gain ``g`` and packet write to     BUSY; the word is not written
@@ -301,9 +314,38 @@ update swap and a write of one to            ``UPDATED`` stays set
 a load in progress
 gain change and a load in progress           the load restarts at tap 0 for the new gain state
 capture write and correlator read            never the same bank
-capture write and packet read, same bank     the write goes first; the packet read waits, and
-                                             returns the word before or after it is written
-correlator read and packet read, same bank   the correlator goes first; the packet waits
+capture write and packet read, same bank     the write goes first; the packet read waits at
+                                             most 256 cycles, and returns the word before or
+                                             after it is written
+correlator read and packet read, same bank   the correlator goes first; the packet waits at
+                                             most 513 cycles, the first pass and the first
+                                             read of the second
 write to ``ALIGN``, ``SHIFT`` or ``CTRL``    takes effect on the next cycle; an update uses the
 during an update                             ``SHIFT`` that it sampled at its first read
 ============================================ ==================================================
+
+A reply takes longest when both synchronizers of the bridge miss their first
+edge. The time below runs from the ``clk_mgmt`` edge that takes the last byte
+of a request to the first ``clk_mgmt`` edge at which ``cfg_tx_valid`` is high
+with the status byte. Every request but a bad command takes at most 6
+``clk_mgmt`` cycles plus the ``clk_smp`` cycles in the table, which include
+the waits above.
+
+=========================================== ============================ ====== ===========
+Request                                     ``clk_smp`` cycles           6 taps Longest, us
+=========================================== ============================ ====== ===========
+bad command                                 none (2 ``clk_mgmt`` cycles) 0      0.080
+bad address                                 5                            5      0.273
+register read or write, ``COMMIT`` included 5                            5      0.273
+write to a capture bank                     5                            5      0.273
+coefficient write answered BUSY or DENIED   7                            7      0.287
+coefficient read                            9 + (``TAPS`` + 1) x         99     0.900
+                                            (2 x ``TAPS`` + 1) - 1
+executed coefficient write                  7 + (``TAPS`` + 1) x         97     0.887
+                                            (2 x ``TAPS`` + 1) - 1
+capture read                                8 + 513                      521    3.713
+=========================================== ============================ ====== ===========
+
+After a ``clk_mgmt`` reset alone, the first request can also wait for an
+access that the reset left running in the ``clk_smp`` domain, which takes at
+most the ``clk_smp`` cycles of its own row.

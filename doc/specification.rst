@@ -173,8 +173,13 @@ staging set becomes the active set, for every tap of both phases on one cycle
 boundary, only after a load has run to its end. The coefficients are bits
 [23:14] of each state (Q1.9). Each coefficient SRAM serves, in order of
 priority, the post-reset clear, the loader, the update engine and packet
-access. The outcomes of requests that meet are listed in the interface note,
-section Requests that meet.
+access. A gain state that changes faster than a load completes would restart
+the loader in every cycle and keep the other two off its bank for as long.
+The loader therefore counts its reads without a break and leaves one cycle
+free after 2 x ``TAPS`` of them. A load restarted once never reaches that
+count, so only a gain that keeps changing costs the loader a cycle. The
+outcomes of requests that meet, with their longest waits, are listed in the
+interface note, section Requests that meet.
 
 Pipeline and latency
 --------------------

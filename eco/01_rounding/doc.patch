@@ -19,7 +19,7 @@
  port. ``ref[n - 8 - D]`` with ``D = 0`` appears on the other DAC port seven
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -337,9 +337,11 @@
+@@ -342,9 +342,11 @@
    request (``clk_mgmt`` side) or acknowledge (``clk_smp`` side) is low, so a
    reset of one domain cannot change a payload that the other domain is
    sampling.

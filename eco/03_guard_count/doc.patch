@@ -16,7 +16,7 @@
  
  Gain states and coefficient loads
  ---------------------------------
-@@ -222,7 +223,8 @@
+@@ -224,7 +225,8 @@
  base+0x03   SELECT       RO     0       [15:0] active bank of each gain state
  base+0x04   COMMIT       WO     \-      [3:0] gain state whose banks are swapped; reads 0
  base+0x05   STATUS       RW1C   0       [0] UPDATED: set at each update swap;
@@ -26,7 +26,7 @@
  base+0x06   SWAP_COUNT   RO     0       [15:0] update swaps, wrapping
  base+0x07   SWAP_TIME    RO     0       [31:0] TIMER at the last update swap
  base+0x08   SAT_COUNT0   RO     0       [9:0] saturated samples in capture bank 0's last block
-@@ -246,6 +248,11 @@
+@@ -248,6 +250,11 @@
  cycle in which an update of gain state ``g`` requests its first read, which is
  also the cycle of a skip, until its swap.
  
@@ -38,7 +38,7 @@
  Memory windows
  --------------
  
-@@ -301,7 +308,7 @@
+@@ -314,7 +321,7 @@
  ``COMMIT`` of ``g`` and update of ``g``      BUSY; nothing changes
  update swap and a write of one to            ``UPDATED`` stays set
  ``STATUS.UPDATED``, same cycle
@@ -49,7 +49,7 @@
  a load in progress
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -314,7 +314,7 @@
+@@ -319,7 +319,7 @@
  Adaptation control
  ------------------
  
@@ -58,7 +58,7 @@
  their description above. Its section Adaptation gives the port-level
  behaviour.
  
-@@ -331,9 +331,19 @@
+@@ -336,9 +336,19 @@
    ``SELECT`` through the same path as an update swap and clears the
    ``PENDING`` bit. The FIR therefore only sees a set through a complete load.
  * An update whose block holds more than 32 saturated samples is skipped in
@@ -81,7 +81,7 @@
  * Every select flip, by update swap or by ``COMMIT``, discards finished and
    partial blocks and abandons a correlation whose update has not made its
    first read. A block is only ever used against the set it was measured with.
-@@ -357,8 +367,8 @@
+@@ -362,8 +372,8 @@
  A reset of ``clk_smp`` alone does the following:
  
  * It clears the sample pipelines, capture, correlator and update state, the

@@ -6,11 +6,11 @@ macro. It holds the two cancellers, the packet engine and eight SRAMs, has
 its own supply straps on TopMetal1 and leaves TopMetal2 to the chip.
 
 The clock insertion delay, the power, the chain lengths and the spare map
-come from run 030 (commit e4d89e2, release 1.3). Every other measured
+come from run 031 (commit f7b79aa, release 1.4). Every other measured
 figure below comes from run 017 (commit
 94a6286, release 1.1 at 150 MHz), either from its routed databases, from the views made of
 them or, for the IR drop, from its sign-off runs. The budgets come from the
-constraints of each mode. The three
+constraints of each mode. Both
 revisions keep the outline, pins, SRAMs and clock tree of the base design, so
 the outline, pin and supply figures hold for them too. Their timing,
 netlists, parasitics and chain lengths come from their own databases.
@@ -130,7 +130,7 @@ as well. Both resets are asynchronous and active low, and each is released
 inside the block through a synchronizer of its own domain.
 
 Insertion delay runs from the clock pin to the clock pins of the registers.
-We measured it on the views of run 030 (commit e4d89e2, the release 1.3
+We measured it on the views of run 031 (commit f7b79aa, the release 1.4
 run) with each corner's parasitics in a session of its own, with an ideal
 edge at the pin (no driving cell) and the 5% OCV of the constraints. Each
 register counts midway between its early and late arrival. SRAM clock pins
@@ -140,25 +140,24 @@ The chip balances its tree to the mean of each corner.
 ============ ======== ========= ============ ============ ============
 Clock        Corner   Registers Minimum (ns) Mean (ns)    Maximum (ns)
 ============ ======== ========= ============ ============ ============
-``clk_smp``  slow     4,505     1.610        1.894        2.425
-``clk_smp``  typical  4,505     1.013        1.191        1.538
-``clk_smp``  fast     4,505     0.683        0.805        1.041
-``clk_mgmt`` slow     173       0.559        0.592        0.642
-``clk_mgmt`` typical  173       0.352        0.374        0.405
-``clk_mgmt`` fast     173       0.238        0.253        0.272
+``clk_smp``  slow     4,511     1.650        1.881        2.199
+``clk_smp``  typical  4,511     1.043        1.184        1.394
+``clk_smp``  fast     4,511     0.711        0.800        0.940
+``clk_mgmt`` slow     173       0.604        0.634        0.675
+``clk_mgmt`` typical  173       0.377        0.396        0.419
+``clk_mgmt`` fast     173       0.253        0.263        0.277
 ============ ======== ========= ============ ============ ============
 
-The revisions were measured the same way on their views of run 030. Their
-``clk_smp`` means differ from the base by at most 3 ps (revision 3 slow:
-1.615, 1.897 and 2.431 ns), so the table holds for them. Release 1.2's
-slow ``clk_smp`` figures were 1.611, 1.890 and 2.431 ns (run 026).
+The revisions were measured the same way on their views of run 031. Their
+``clk_smp`` means differ from the base by at most 1 ps (revision 2 slow:
+1.650, 1.882 and 2.202 ns), so the table holds for them. Release 1.3's
+slow ``clk_smp`` figures were 1.610, 1.894 and 2.425 ns (run 030).
 
 Power on the sustained workload at 6.666 ns (sign-off's power check,
-typical corner, extracted parasitics, run 030): base 53.439 mW, revision 1
-53.521 mW, revision 2 53.529 mW, against the goal of 54.0 mW and 52.720,
-52.801 and 52.812 mW in release 1.2 (run 026). The spare flops take 0.508
-mW of the base's figure. Revision 3, which is not signed off, drew 53.539
-mW.
+typical corner, extracted parasitics, run 031): base 53.655 mW, revision 1
+53.732 mW, revision 2 53.739 mW, against the goal of 54.0 mW and 53.439,
+53.521 and 53.529 mW in release 1.3 (run 030). The spare flops take 0.511
+mW of the base's figure.
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. The chip's clock for the converters and the AGC must therefore
@@ -166,8 +165,8 @@ reach their registers at the block's mean ``clk_smp`` arrival, and the
 telemetry link's clock at the mean ``clk_mgmt`` arrival.
 
 The Liberty models hold the insertion delay inside their arcs and also give
-it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.427 and 2.431 ns
-for ``clk_smp`` at the slow corner, run 026; not read again in run 030). The minimum is lower than in the table
+it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.421 and 2.199 ns
+for ``clk_smp`` at the slow corner, run 031). The minimum is lower than in the table
 because the model also counts the SRAM clock pins and has no OCV derate. The
 chip's tree must treat the block's clock pins as sinks with that latency
 behind them, so that the converters' registers are clocked at the block's
@@ -237,20 +236,20 @@ on ``clk_mgmt``, both at 25 MHz. The lengths below were traced from scan
 input to scan output through the routed database.
 
 ====== ============ ==============================
-Chain  Clock        Base and revisions (run 030)
+Chain  Clock        Base and revisions (run 031)
 ====== ============ ==============================
-0 to 5 ``clk_smp``  644 each
+0 to 5 ``clk_smp``  645 each
 6      ``clk_smp``  641
 7      ``clk_mgmt`` 173
 ====== ============ ==============================
 
-No late change adds a flop: the rounding patch is combinational, the
-update guard uses the kept ``STATUS.GUARD`` flops, and the guard count uses
-spare flops already in the chains. The chains hold the 80 spare flops. The
-lengths were traced by the scan shift simulation on each database of run
-030 and are the same in all four. The base has 85 flops more than in
-release 1.0, because the floorplan stage copies the registers that serve
-both cancellers.
+No late change adds a flop: the rounding patch is combinational and the
+update guard uses the kept ``STATUS.GUARD`` flops. The chains hold 4,684
+flops, the 80 spare flops and the 12 of the loaders' read counts included.
+The lengths were traced by the scan shift simulation on each database of
+run 031 and are the same in all three. The floorplan stage copies the
+registers that serve both cancellers, so the chains hold more flops than
+the RTL names.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -266,13 +265,13 @@ instance property (``spare_region``). Names follow
 ============= ======== ============ ================== =============================
 Region        Clusters Flop clock   Centre (um)        Registers served
 ============= ======== ============ ================== =============================
-``regs``      8        ``clk_smp``  920, 586           ``STATUS`` flags, both
+``regs``      8        ``clk_smp``  874, 562           ``STATUS`` flags, both
                                                        directions
-``dn_update`` 3        ``clk_smp``  318, 879           ``u_dn.u_update``
-``up_update`` 3        ``clk_smp``  1,588, 420         ``u_up.u_update``
-``dn_sub``    3        ``clk_smp``  184, 618           ``u_dn.u_sub``
-``up_sub``    3        ``clk_smp``  1,610, 699         ``u_up.u_sub``
-``packet``    2        ``clk_mgmt`` 766, 435           ``u_packet``
+``dn_update`` 3        ``clk_smp``  311, 889           ``u_dn.u_update``
+``up_update`` 3        ``clk_smp``  1,568, 417         ``u_up.u_update``
+``dn_sub``    3        ``clk_smp``  232, 629           ``u_dn.u_sub``
+``up_sub``    3        ``clk_smp``  1,554, 683         ``u_up.u_sub``
+``packet``    2        ``clk_mgmt`` 687, 464           ``u_packet``
 ``grid``      18       ``clk_smp``  260 um pitch       the rest of the standard-cell
                                                        area
 ============= ======== ============ ================== =============================
@@ -282,10 +281,11 @@ The spare flops are sinks of their clock's tree, on leaves of the main tree,
 with ``D`` tied low and ``RESET_B`` tied high, and they sit in the scan
 chains like any other flop: 76 ``clk_smp`` spares in chains 0 to 6 and the
 4 ``clk_mgmt`` spares in chain 7. Using a spare flop therefore changes
-neither the tree nor the chains. The picture of revision 3 in ``runs/``
+neither the tree nor the chains. The picture of release 1.4 in ``runs/``
 marks every cluster.
 
-A metal-only change is made as the project made revision 3:
+A metal-only change is made as the project made revision 3 on the layout of
+release 1.3 (its scripts run at commit 0b39195):
 
 1. The changed RTL is synthesized twice, once as usual for equivalence, and
    once with only the spare masters allowed, for the patch.
@@ -314,10 +314,9 @@ Hand-off views
 ``make views`` builds the views of the base design and of both revisions,
 each from its own routed database, into ``build/views/DESIGN/``. A revision
 that is not yet built stops the target, and ``make views VIEW_DESIGNS=base``
-then builds the base alone. Nothing of it is committed. In run 030 the views
-of all four configurations were built and read back, and the broken views
-failed their read-back. In run 017 the views
-of all three were built and every read-back below passed.
+then builds the base alone. Nothing of it is committed. In run 031 the views
+of all three configurations were built and every read-back below passed,
+and the broken views failed their read-back.
 
 ================================= ============================================ ============================================
 View                              Made by                                      Read back by

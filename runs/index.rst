@@ -56,6 +56,9 @@ Run Commit          TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC 
 030 e4d89e2         6       rev1  +0.151       0         +0.031     0       0            663,660  `030-release-1.3.rst`_
 030 e4d89e2         6       rev2  +0.151       0         +0.032     0       0            664,410  `030-release-1.3.rst`_
 030 e4d89e2         6       rev3  -0.345       -0.3      \-         0       \-           664,410  `030-release-1.3.rst`_
+031 f7b79aa         6       final +0.063       0         +0.033     0       0            663,466  `031-release-1.4.rst`_
+031 f7b79aa         6       rev1  +0.063       0         +0.033     0       0            663,669  `031-release-1.4.rst`_
+031 f7b79aa         6       rev2  +0.003       0         +0.031     0       0            664,482  `031-release-1.4.rst`_
 === =============== ======= ===== ============ ========= ========== ======= ============ ======== ==================================
 
 .. _001-trial-taps8.rst: 001-trial-taps8.rst
@@ -88,6 +91,7 @@ Run Commit          TAPS    Stage WNS (ns)     TNS (ns)  Hold (ns)  GR ovfl DRC 
 .. _028-spare-restore.rst: 028-spare-restore.rst
 .. _029-rebuild-revisions.rst: 029-rebuild-revisions.rst
 .. _030-release-1.3.rst: 030-release-1.3.rst
+.. _031-release-1.4.rst: 031-release-1.4.rst
 
 \* Run 005 had the RTL and flow of 2c50b12 without that commit's floorplan and
 scan fixes, on the first outline. Run 006 had the RTL of 2441731 and the clock-tree and routing stages as
@@ -119,3 +123,7 @@ sign-off's cell area, antenna diodes included.
 which sign-off's modes do not time. Runs 027 to 030 carry the spare cells
 and decap. Their revision rows from run 029 are the ECO's own report where
 no area is given; run 030's rows are sign-off's.
+
+Run 031's slack and area figures are sign-off's. The base's own final
+report gives -1.000 ns there, on the flow's bound of one period on the
+scan enable tree, which sign-off's modes do not time (see its record).

@@ -125,13 +125,15 @@ either during a load restarts it at tap 0. The staging set replaces the active
 set, for every tap of both phases in one cycle, only after a load runs to its
 end. Until then the previous set stays in use.
 
-A load that runs to its end puts the new set on the DAC port ``TAPS`` + 8
-cycles after the ``agc_gain`` change that started it, and ``TAPS`` + 7 cycles
-after the first cycle in which ``SELECT`` holds a flipped bit of the current
-gain state. After 2 x ``TAPS`` reads without a break the loader leaves one cycle
-free for the update and packet access. A load that starts after the loader has
-read for more than ``TAPS`` cycles without a break can therefore take one cycle
-more. That needs two earlier changes or flips at most ``TAPS`` cycles apart.
+A load that runs to its end puts the new set on the DAC port ``TAPS`` + 9
+cycles after the first cycle in which ``agc_gain`` carries the gain state that
+started it, and ``TAPS`` + 8 cycles after the first cycle in which ``SELECT``
+holds a flipped bit of the current gain state. Both are counted as for the
+samples above. After 2 x ``TAPS`` reads without a break the loader leaves one
+cycle free for the update and packet access. A load that starts after the
+loader has read for more than ``TAPS`` cycles without a break can therefore
+take one cycle more. That needs at least two earlier changes or flips, each at
+most ``TAPS`` cycles after the one before.
 
 Configuration packets
 ---------------------

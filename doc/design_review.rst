@@ -374,3 +374,59 @@ tool's notes on frozen checks and ECOs.
        that tree on its chain.
      - spare report by region and clock, and the scan shift through every
        chain, run 030 (passed)
+
+Loader free cycle cases (L1 and L2)
+-----------------------------------
+
+Release 1.4 lets the coefficient loader leave one cycle free after
+2 x ``TAPS`` reads without a break, so that a gain state that keeps changing
+no longer starves the update engine and packet access. The change was
+reviewed in the same way, with the requirements, the specification, the
+interface note and the RTL change, by cases worked cycle by cycle and by
+directed and random simulations of the RTL at 6 and 12 taps, which are not
+part of the project. Both faults were in the interface note, and the RTL
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - L1
+     - The note bounded an update's time to its swap request at
+       2 x ``TAPS`` x (2 x ``TAPS`` + 1) + 1 cycles (157 at 6 taps). Gain
+       states that alternate between the update's read bank and its write
+       bank, and pause while it waits for read data, waste the free cycles
+       and make every access wait the full 2 x ``TAPS`` cycles. The swap
+       request then came 175 cycles after the correlation ended (637 at 12
+       taps).
+     - moderate
+     - The bound is ``TAPS`` x (4 x ``TAPS`` + 5) + 1 cycles, the most that
+       the arbitration allows.
+     - the locked testbench's case UPDATE AGAINST RESTARTED LOADS
+       (``test=conflicts``), run 031 (passed); the worst case was measured
+       only in the review's simulation
+   * - L2
+     - The note tied a load's extra cycle to two earlier changes at most
+       ``TAPS`` cycles apart. A load armed during the post-reset clear starts
+       when the clear ends, and one change after it was enough: the next
+       load took ``TAPS`` + 10 cycles.
+     - minor
+     - The note counts the end of the post-reset clear as a change when it
+       starts a load.
+     - the review's simulation only
+
+Checked without a fault: a free cycle on a restart, on the last tap of a
+load, during the clear and on a select flip of the current gain; block
+starts in capture, which do not depend on the free cycle; no mixed set and
+no tap from the wrong gain or bank in one million random cycles at 6 and 12
+taps; the waits of at most 2 x ``TAPS`` cycles for an update access and
+(``TAPS`` + 1) x (2 x ``TAPS`` + 1) - 1 for a packet, so the reply-time
+table stands; the load latencies of the note; the 5-bit read count, which
+peaks at 24 at 12 taps; and timing from ``load_yield`` to the coefficient
+SRAMs, +1.85 ns at the slow corner on run 031's base against its worst of
++0.063 ns.

@@ -133,7 +133,8 @@ samples above. After 2 x ``TAPS`` reads without a break the loader leaves one
 cycle free for the update and packet access. A load that starts after the
 loader has read for more than ``TAPS`` cycles without a break can therefore
 take one cycle more. That needs at least two earlier changes or flips, each at
-most ``TAPS`` cycles after the one before.
+most ``TAPS`` cycles after the one before. The end of the post-reset clear
+counts as a change when it starts a load.
 
 Configuration packets
 ---------------------
@@ -295,9 +296,9 @@ coefficient load and update read or write    the load goes first; after 2 x ``TA
                                              without a break it leaves one cycle free, so the
                                              update waits at most 2 x ``TAPS`` cycles an access
                                              and reaches its swap request at most
-                                             2 x ``TAPS`` x (2 x ``TAPS`` + 1) + 1 cycles after
-                                             its correlation ends (157 at 6 taps), the swap
-                                             spacing aside
+                                             ``TAPS`` x (4 x ``TAPS`` + 5) + 1 cycles after its
+                                             correlation ends (175 at 6 taps), the swap spacing
+                                             aside
 coefficient load and packet read or write    the load goes first, and its free cycle goes to a
                                              waiting update first; the packet waits at most
                                              (``TAPS`` + 1) x (2 x ``TAPS`` + 1) - 1 cycles

@@ -16,7 +16,7 @@
  
  Gain states and coefficient loads
  ---------------------------------
-@@ -223,7 +226,7 @@
+@@ -224,7 +227,7 @@
  base+0x03   SELECT       RO     0       [15:0] active bank of each gain state
  base+0x04   COMMIT       WO     \-      [3:0] gain state whose banks are swapped; reads 0
  base+0x05   STATUS       RW1C   0       [0] UPDATED: set at each update swap;
@@ -25,7 +25,7 @@
  base+0x06   SWAP_COUNT   RO     0       [15:0] update swaps, wrapping
  base+0x07   SWAP_TIME    RO     0       [31:0] TIMER at the last update swap
  base+0x08   SAT_COUNT0   RO     0       [9:0] saturated samples in capture bank 0's last block
-@@ -313,6 +316,8 @@
+@@ -314,6 +317,8 @@
  ``COMMIT`` of ``g`` and update of ``g``      BUSY; nothing changes
  update swap and a write of one to            ``UPDATED`` stays set
  ``STATUS.UPDATED``, same cycle
